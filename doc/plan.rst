@@ -445,6 +445,45 @@ enable includes the stall, except the stall-exempt registers listed in
 `Stall`_. Its test enable is ``scan_en``, so every flop
 shifts in scan mode. At least 85% of the flops are behind gates.
 
+Macro clocking
+--------------
+
+Each SRAM clock pin has a clock gate of its own inside the macro's wrapper.
+A bank's gate is opened by the bank's chip enable, so the bank is clocked
+only in the cycles in which it is read or written: the slot read at edge 0
+and the write-back at edge 16 of each slot, a readback, and the 256 writes of
+the zero sweep after reset. The delay line has one gate on each port, opened
+by that port's enable. Both enables are the transform's step, so the line is
+clocked only when the transform advances.
+
+==================  ===========  ============================  =================
+Macro               Clock pin    Gate enable                   Cycles at full load
+==================  ===========  ============================  =================
+history bank, x4    ``clk``      ``history_enable``            2 in 24
+weight bank, x4     ``clk``      ``weight_enable``             2 in 24
+delay line          ``rclk``     ``advance`` (read port)       one per step
+delay line          ``wclk``     ``advance`` (write port)      one per step
+==================  ===========  ============================  =================
+
+The enables already hold for the registered stall, so a stalled cycle
+clocks no macro, except the readback that takes its bank in that cycle. In
+an enabled cycle the macro sees the same edge as before. In a cycle without
+its enable it sees none, where it used to see an edge that neither wrote nor
+gave read data that is used, because the read skid buffer takes the macro's
+output only in the cycle after a read. The macro's output now holds between
+reads, and nothing relies on that.
+
+The gates' test enable is ``scan_en``, as on every other gate, so the
+macros are clocked during shift. Their enables then follow the scan data,
+so a scan test does not keep the banks' contents, as before, and the zero
+sweep after the next reset clears them.
+
+We gate the macros because their views charge the clock pin 1.345 pJ at
+every rising and every falling edge, whether or not the macro is enabled.
+At 1.0 GHz that is 2.69 mW a pin, and the ten pins took 26.9 mW of the
+49.95 mW that the netlist's own activity gave at release 1.0. At 2 cycles
+in 24 a bank's clock pin takes about 0.22 mW.
+
 Two lanes
 ---------
 

@@ -4,6 +4,9 @@
 // that, so read data that the consumer does not take in that cycle (because
 // of the stall) is kept here and delivered in order. The skid buffer runs
 // during the stall.
+//
+// The macro's clock is gated by its chip enable, because the macro draws
+// its clock pin's power at every edge whether or not it is enabled.
 module cpe_sram_256x64 (
   input  logic        clk,
   input  logic        reset,
@@ -19,9 +22,17 @@ module cpe_sram_256x64 (
 
   logic [63:0] macro_data;
   logic        read_pending;
+  logic        macro_clk;
+
+  cpe_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -1,7 +1,8 @@
 // Two-port 32x46 delay line macro with a two-entry read skid buffer.
 //
-// Both macro ports run on clk. The caller never reads and writes one address
-// in the same cycle, since the macro's result is undefined then.
+// Each macro port has its own clock gate, opened by that port's enable. The
+// caller never reads and writes one address in the same cycle, since the
+// macro's result is undefined then.
 module cpe_sram_32x46 (
   input  logic        clk,
   input  logic        reset,
@@ -18,10 +19,26 @@ module cpe_sram_32x46 (
 
   logic [45:0] macro_data;
   logic        read_pending;
+  logic        read_clk;
+  logic        write_clk;
+
+  cpe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  cpe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
   fakeregfile_32x46 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .wen_in    (write_enable),

@@ -93,9 +93,10 @@ check-bad: place
 	@grep '^FAIL' $(BAD)/check.log
 	@echo "check-bad: the damaged floorplan fails as it should"
 
-# CI: the RTL groups of sign-off (bench, coverage, mutants) on their pinned
-# threads beside the flow to detailed placement, the early sign-off on the
-# placed database and the floorplan check with its damaged copy.
+# CI: the RTL groups of sign-off (bench, coverage, mutants) and the macro
+# clock check with its damaged RTL, on their pinned threads beside the flow
+# to detailed placement, the early sign-off on the placed database and the
+# floorplan check with its damaged copy.
 TEST_RTL ?= build/test/rtl
 .PHONY: test-rtl test-flow
 test:
@@ -103,6 +104,7 @@ test:
 
 test-rtl:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(TEST_RTL)
+	$(MAKE) --no-print-directory check-macro-clocks check-macro-clocks-bad CHECKS=build/test/checks
 
 test-flow:
 	$(MAKE) --no-print-directory early

@@ -1,4 +1,4 @@
-# Own checks on the final database, each with a damaged input that it must fail
+# Own checks on the final database and the RTL, each with a damaged input that it must fail
 
 CHECKS ?= $(RUN)/checks
 CHECK_TIMEOUT ?= 3600
@@ -8,7 +8,8 @@ CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) $(OPENROAD)
 CHECK_SIM = CPE_CHECK_TIMEOUT=$(CHECK_TIMEOUT)
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
-  check-gating check-gating-bad check-vt check-vt-bad check-util check-util-bad check-final check-routed-bad
+  check-gating check-gating-bad check-vt check-vt-bad check-util check-util-bad check-final check-routed-bad \
+  check-macro-clocks check-macro-clocks-bad
 
 # A check passes only with a zero exit and its own pass line.
 # $(1) check name, $(2) command
@@ -89,6 +90,15 @@ check-routed-bad: finish
 	$(call damage,m7,$(FINAL_DB))
 	$(call own_check_bad,check_m7_tracks,CPE_CHECK_DB=$(CHECKS)/bad/m7.odb $(CHECK_OPENROAD) scripts/check_m7_tracks.tcl,^FAIL reserved M7 tracks carry 1 signal)
 
-checks: check-scan-shift check-reset-x check-gating check-vt check-util check-final check-routed skew
+# SRAM clock pins pulse only at accesses, on the RTL in the workload bench
+check-macro-clocks:
+	$(call own_check,check_macro_clocks,$(CHECK_SIM) CPE_CHECK_WORK=$(CHECKS)/macro_clocks scripts/check_macro_clocks.sh)
 
-checks-bad: check-scan-shift-bad check-reset-x-bad check-gating-bad check-vt-bad check-util-bad check-routed-bad check-skew-bad check-bad
+check-macro-clocks-bad:
+	@mkdir -p $(CHECKS)/bad
+	@scripts/damage_macro_clocks.sh $(CHECKS)/bad/macro_clocks_rtl
+	$(call own_check_bad,check_macro_clocks,$(CHECK_SIM) CPE_MACRO_RTL=$(CHECKS)/bad/macro_clocks_rtl CPE_CHECK_WORK=$(CHECKS)/macro_clocks_bad scripts/check_macro_clocks.sh,^FAIL workload: idle edges at 8 of 10 macro clock pins)
+
+checks: check-scan-shift check-reset-x check-gating check-vt check-util check-final check-routed skew check-macro-clocks
+
+checks-bad: check-scan-shift-bad check-reset-x-bad check-gating-bad check-vt-bad check-util-bad check-routed-bad check-skew-bad check-bad check-macro-clocks-bad

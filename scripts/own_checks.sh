@@ -20,6 +20,7 @@ checks=(
   skew:skew
   pin_table:pins-check
   cell_tables:cells-check
+  macro_clocks:check-macro-clocks
 )
 for entry in "${checks[@]}"; do
   key=${entry%%:*}
@@ -35,7 +36,7 @@ for entry in "${checks[@]}"; do
 done
 
 for target in check-scan-shift-bad check-reset-x-bad check-gating-bad check-vt-bad check-util-bad \
-    check-routed-bad check-skew-bad check-bad check-views-bad pins-check-bad cells-check-bad; do
+    check-routed-bad check-skew-bad check-bad check-views-bad pins-check-bad cells-check-bad check-macro-clocks-bad; do
   if make --no-print-directory "$@" "$target"; then
     echo "own $target: the damaged input fails"
   else

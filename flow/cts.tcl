@@ -41,22 +41,55 @@ proc dbu_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well
-# before the registers around them. Their pins are hung on the register
-# tree once it is built.
-set sram_clocks {}
+# Macro clock gates off the tree
+# Every SRAM clock pin has a clock gate of its own, opened by that port's
+# enable. The tree builder would give the gates a tree of their own, clocked
+# well before the registers around them, so their clock pins are hung on the
+# register tree once it is built. Each gate goes beside its macro's pin
+# first, which keeps the gated net short.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set macro_gates {}
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    dict lappend sram_clocks [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    set root_net [[$gate_clock getNet] getName]
+    $gate_clock disconnect
+
+    # The macro's clock pin is 25 fF, which takes ICGx1 about 190 ps at SS.
+    $gate swapMaster $macro_gate_master
+
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set width [[$gate getMaster] getWidth]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set gate_x [expr {[$box xMin] - $width - 200}]
+    } else {
+      set gate_x [expr {[$box xMax] + 200}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    lappend macro_gates [list [$gate getName] [$inst getName] [[$iterm getMTerm] getName] $root_net]
   }
 }
-puts "cts: [dict size $sram_clocks] SRAM clock groups taken off the tree"
+puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
 # Tree
 # No non-default rules, because repair after the tree can stop on them
@@ -154,15 +187,6 @@ proc leaf_nets {root} {
     }
   }
   return $leaves
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 proc iterm_xy {iterm} {
@@ -415,68 +439,72 @@ dict for {net_name sinks} $leaves {
 }
 puts [format "cts: %d early leaves delayed, latest register %.1f ps" $delayed $latest]
 
-# SRAM clock pins back on the register tree
-# Each macro hangs behind a buffer of its own, since its clock pins would
-# slow a leaf and every register on it. The buffer is fed from a last-level
-# net of the old clock, chosen so that the macro's clock lands on the mean
-# arrival at its launching registers, and more buffers go in if even the
-# latest leaf is early.
-set leaves {}
-foreach net_name [lsort -unique [lmap entry [concat {*}[dict values $sram_clocks]] {lindex $entry 1}]] {
-  foreach leaf [leaf_nets [$block findNet $net_name]] {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL"} continue
-    set latest_load 0.0
-    set trunk 0
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} continue
+# Macro clock gates back on the register tree
+# Each gate's clock pin is fed from a net of the old clock, a trunk net or a
+# leaf, chosen so that the macro's clock pin lands on the mean arrival at
+# the registers that launch the macro's inputs. The gate's own delay is
+# about a tree level, so a trunk net often serves best. Buffers go in ahead
+# of the gate if even the latest net is early.
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net ne $root} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set trunk 1
-        break
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+set candidates {}
+foreach net_name [lsort -unique [lmap entry $macro_gates {lindex $entry 3}]] {
+  foreach net [tree_nets [$block findNet $net_name]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [regexp {^INV} [[[$driver getInst] getMaster] getName]]} continue
+    set latest_load 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       set latest_load [expr {max($latest_load, [clock_arrival $pin])}]
     }
-    if {!$trunk} {
-      dict lappend leaves $net_name [list $leaf {*}[iterm_xy $driver] $latest_load]
-    }
+    dict lappend candidates $net_name [list $net {*}[iterm_xy $driver] $latest_load]
   }
 }
-dict for {name pins} $sram_clocks {
-  set inst [$block findInst $name]
-  set net_name [lindex [lindex $pins 0] 1]
-  set iterms {}
-  set sta_pins {}
-  foreach entry $pins {
-    set iterm [$inst findITerm [lindex $entry 0]]
-    lappend iterms $iterm
-    lappend sta_pins [sta::find_pin "$name/[lindex $entry 0]"]
-  }
-  lassign [iterm_xy [lindex $iterms 0]] pin_x pin_y
+foreach entry $macro_gates {
+  lassign $entry gate_name name macro_pin net_name
+  set gate [$block findInst $gate_name]
+  set gate_clock [$gate findITerm CLK]
+  set gate_pin [sta::find_pin "$gate_name/CLK"]
+  set sink [sta::find_pin "$name/$macro_pin"]
+  lassign [iterm_xy $gate_clock] pin_x pin_y
   set target [launch_arrival $name]
   set nearby {}
-  foreach leaf [dict get $leaves $net_name] {
-    lassign $leaf net x y arrival
+  foreach candidate [dict get $candidates $net_name] {
+    lassign $candidate net x y arrival
     lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $arrival]
   }
   set nearby [lsort -integer -index 0 $nearby]
 
-  # First buffer on the nearest leaf, to measure its delay
+  # Gate on the nearest net first, to measure its delay
   lassign [lindex $nearby 0] distance best
-  foreach iterm $iterms {
-    $iterm connect $best
-  }
+  $gate_clock connect $best
   estimate_parasitics -placement
-  insert_buffer -buffer_cell $clock_buffer -net [get_nets [$best getName]] \
-    -load_pins $sta_pins -location [list [dbu_um $pin_x] [dbu_um $pin_y]] \
-    -buffer_name "sram_clock_[regsub -all {\W} $name _]" -net_name "sram_clock_[regsub -all {\W} $name _]_net"
-  set buffer [[net_driver [[lindex $iterms 0] getNet]] getInst]
-  set buffer_input [$buffer findITerm A]
-  set stage_delay [expr {[clock_arrival [lindex $sta_pins 0]] - [clock_arrival [sta::find_pin "[$buffer getName]/A"]]}]
+  set stage_delay [expr {[clock_arrival $sink] - [clock_arrival $gate_pin]}]
 
-  # Then the leaf within reach whose registers' arrival plus that delay
-  # comes nearest the target, a far leaf counting 0.5 ps/um worse
+  # Then the net within reach whose loads' arrival plus that delay comes
+  # nearest the target, a far net counting 0.5 ps/um worse
   if {$target ne "none"} {
     set ranked {}
     foreach candidate $nearby {
@@ -486,30 +514,34 @@ dict for {name pins} $sram_clocks {
       lappend ranked [list $miss $far $net]
     }
     lassign [lindex [lsort -real -index 0 $ranked] 0] miss distance best
-    $buffer_input disconnect
-    $buffer_input connect $best
+    $gate_clock disconnect
+    $gate_clock connect $best
     estimate_parasitics -placement
   }
 
-  # More buffers while the macro is still early by over half a stage
-  set arrival [clock_arrival [lindex $sta_pins 0]]
-  set added 1
-  while {$target ne "none" && $target - $arrival > $stage_delay / 2 && $added < 8} {
-    set net [[lindex $iterms 0] getNet]
-    set buffer_name "sram_clock_[regsub -all {\W} $name _]_$added"
+  # Buffers ahead of the gate while the macro is still early by over half
+  # a buffer's delay
+  set arrival [clock_arrival $sink]
+  set added 0
+  set buffer_delay 20.0
+  while {$target ne "none" && $target - $arrival > $buffer_delay / 2 && $added < 8} {
+    set net [$gate_clock getNet]
+    set buffer_name "macro_gate_delay_[regsub -all {\W} $gate_name _]_$added"
     insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
-      -load_pins $sta_pins -location [list [dbu_um $pin_x] [dbu_um $pin_y]] \
+      -load_pins [list $gate_pin] -location [list [dbu_um $pin_x] [dbu_um $pin_y]] \
       -buffer_name $buffer_name -net_name "${buffer_name}_net"
-    set later [clock_arrival [lindex $sta_pins 0]]
+    set later [clock_arrival $sink]
     if {$later - $arrival < 1.0} {
-      puts "cts: no buffer went in ahead of $name"
+      puts "cts: no buffer went in ahead of $gate_name"
       break
     }
+    set buffer_delay [expr {$later - $arrival}]
     set arrival $later
     incr added
   }
-  puts [format "cts: %s on %s, %.1f um away, %d buffers, clock %.1f ps, launching registers %.1f ps" \
-    $name [$best getName] [dbu_um $distance] $added $arrival $target]
+  puts [format "cts: %s/%s gated by %s on %s, %.1f um away, %d buffers, gate %.1f ps, clock %.1f ps, launching registers %s ps" \
+    $name $macro_pin $gate_name [$best getName] [dbu_um $distance] $added $stage_delay $arrival \
+    [expr {$target eq "none" ? "none" : [format %.1f $target]}]]
 }
 
 # Timing with the built tree

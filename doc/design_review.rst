@@ -171,6 +171,65 @@ Second review
        forecast beat; a stream without a valid tap sends nothing.
      - ``config`` (reselects that move taps), bit-exact on tuser.
 
+Macro clocking
+--------------
+
+The change that gates the SRAM clocks (specification, section Macro
+clocking) was reviewed the same way, by reading the requirements, the
+specification, the wrappers and the kit's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - The saving rests on views that charge every clock edge 1.345 pJ,
+       enabled or not, and the delay line as much as a bank. In a real macro
+       much of the energy goes with the accesses, which gating keeps.
+     - medium
+     - The power figures of the specification, the run record and the
+       README are marked as estimates.
+     - Sign-off's power group on the workload, split by
+       ``scripts/power_table.py``.
+   * - MC-2
+     - The specification said a readback takes its bank in a stalled cycle.
+       A readback issued at edge a with the stall set at a+1 has its enable
+       held low by the lane's ``access`` term, so the bank is read at the
+       first active edge instead.
+     - low
+     - The sentence is removed. A stalled cycle clocks no macro.
+     - ``backpressure`` and ``clear_readback`` (bit-exact replies);
+       ``check_macro_clocks`` on ``workload``, ``backpressure``,
+       ``stall_slot`` and ``stall_block``, no macro edge without its enable.
+   * - MC-3
+     - The specification said every clock gate is forced open in reset. The
+       macro gates are not, which is harmless because the macros hold no
+       reset state and their enables are low in reset.
+     - low
+     - The Reset section names the macro gates and the read skid entries as
+       the exceptions.
+     - ``reset_traffic``, ``reset_beats`` and ``reset_resume``; the zero
+       sweep still gets all 256 write edges (``check_macro_clocks``).
+   * - MC-4
+     - The bank wrapper's header says the macro's output goes unknown after
+       a cycle without a read. With the gate it holds until the next read.
+     - low
+     - The read skid buffer takes the output only in the cycle after a read,
+       so nothing depends on it. The comment is left until the next RTL
+       change, since the RTL is frozen.
+     - RTL assertions ``read_in_time`` and ``line_one_read`` in every run.
+
+Cases worked through without a fault: a late or glitching enable (the
+gate's ENA setup and hold are timed at sign-off in both modes), the read
+skid buffer against a macro output that now holds, the zero sweep, scan
+shift with the gates opened by ``scan_en``, the two delay-line gates on one
+enable, and equivalence across the flow's resize of the gates to ``ICGx4``.
+
 Decisions
 ---------
 

@@ -420,7 +420,8 @@ registers ``s_axis_tready`` and ``m_axis_tvalid`` reset from stage 1, and
 output register's control bits, ``m_axis_tlast`` and ``m_axis_tuser``, also
 reset from stage 1, so that no control output is unknown after reset;
 ``m_axis_tdata`` has no reset. Clock
-gates are forced open while stage 2 is asserted.
+gates are forced open while stage 2 is asserted, except the macro clock
+gates and the read skid entries, which hold no reset state.
 
 Let edge r be the first rising edge at which ``rst_n`` is sampled low, and
 edge q the first after it at which ``rst_n`` is sampled high.
@@ -466,8 +467,7 @@ delay line          ``wclk``     ``advance`` (write port)      one per step
 ==================  ===========  ============================  =================
 
 The enables already hold for the registered stall, so a stalled cycle
-clocks no macro, except the readback that takes its bank in that cycle. In
-an enabled cycle the macro sees the same edge as before. In a cycle without
+clocks no macro. In an enabled cycle the macro sees the same edge as before. In a cycle without
 its enable it sees none, where it used to see an edge that neither wrote nor
 gave read data that is used, because the read skid buffer takes the macro's
 output only in the cycle after a read. The macro's output now holds between
@@ -482,7 +482,10 @@ We gate the macros because their views charge the clock pin 1.345 pJ at
 every rising and every falling edge, whether or not the macro is enabled.
 At 1.0 GHz that is 2.69 mW a pin, and the ten pins took 26.9 mW of the
 49.95 mW that the netlist's own activity gave at release 1.0. At 2 cycles
-in 24 a bank's clock pin takes about 0.22 mW.
+in 24 a bank's clock pin takes about 0.22 mW. These are estimates, because
+the views are abstract and typical only. They charge the small delay line
+as much as a bank, and in a real macro much of the energy goes with the
+accesses, which gating does not remove.
 
 Two lanes
 ---------
@@ -599,6 +602,16 @@ and sign-off's ``shift`` mode is what shows that the net meets that period.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5%
 OCV derates, and 10% on the SRAMs, whose views are typical only. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+
+The macro clock gates sit in the tree. Each stands beside its macro's
+clock pin and is sized up to ``ICGx4`` in the flow, because the pin is
+25 fF and ``ICGx1`` would take about 190 ps to drive it at SS. The gate
+takes its clock from the net of the register tree at which the macro's
+clock pin lands nearest the mean arrival at the registers that launch the
+macro's inputs, so the macro pins are balanced with the rest and the 80 ps
+skew limit covers them behind their gates. The gate's enable is timed like
+a register's data input against the gate's own clock, which comes about
+75 ps ahead of the macro's.
 
 Floorplan
 ---------

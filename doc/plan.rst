@@ -656,26 +656,26 @@ Size
 ----
 
 The specification started from an estimate of about 50,000 placed cells. The
-synthesized netlist at four lanes has 121,902 cells (the nine SRAM macros
-among them) with an area of 21,452.5 um^2. Scan, the clock tree, repair and
-the ECO's hold buffers bring the final database of release 1.0 (commit
-``f1b40b5``) to 138,683 cells, the nine macros included and taps and fill
-left out.
+synthesized netlist at four lanes has 121,912 cells (the nine SRAM macros
+and their ten clock gates among them) with an area of 21,455.1 um^2. Scan,
+the clock tree, repair and the ECO's hold buffers bring the final database
+of release 1.1 (commit ``9db0107``) to 138,250 cells, the nine macros
+included and taps and fill left out.
 
 =============  =======  ======  ===========
 Unit           Cells    Flops   Area (um^2)
 =============  =======  ======  ===========
-each lane      11,004   957     2,780.4
+each lane      11,006   957     2,780.9
                to       to      to
-               11,145   981     2,793.7
-transform      32,499   3,087   4,140.1
+               11,147   981     2,794.2
+transform      32,501   3,087   4,140.6
 tap selector   18,903   4,087   2,631.8
 normalization  14,455   807     1,890.4
 sequencer      4,570    791     567.0
 reduction      3,074    672     458.0
 egress         2,244    743     343.1
 ingress        1,939    480     276.9
-total          121,902  14,544  21,452.5
+total          121,912  14,544  21,455.1
 =============  =======  ======  ===========
 
 The multipliers take 44% of the netlist, with 25,152 cells in the four lane
@@ -683,7 +683,7 @@ complex multipliers, 18,185 in the transform's general multiplier and its two
 W8 rotations, and 9,831 in the normalization multipliers. Almost a third of
 the 14,544 flops sit in two register arrays, the tap selector's profile
 buffer (3,072 flops) and the transform's delay lines of 16 samples and less
-(1,426 flops). The four lanes together hold 44,206 cells. Two lanes would
+(1,426 flops). The four lanes together hold 44,214 cells. Two lanes would
 save at most half of them and would double the slot to 48 cycles, which
 misses the 24 cycles per update.
 

@@ -129,3 +129,36 @@ something has a record beside this table.
      - 141,666
      - 43,025
      - eco_margin_trial.rst
+   * - macro clock gates at ``ICGx1``
+     - ``b4549b1`` RTL, clock tree with the gates hung on leaves
+     - clock tree (stopped at the macro gates)
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - about 125,000
+     - 43,025
+     - power_recovery.rst
+   * - macro clock gates, closure run
+     - ``b4549b1`` RTL, ``a37ff0f`` flow
+     - GDS after the ECO, sign-off
+     - +6.8 (+2.8 before the ECO)
+     - 0
+     - +6.0 (FF); -14.0 before the ECO
+     - 0
+     - 0 (router and sign-off)
+     - 138,250
+     - 43,025
+     - power_recovery.rst
+   * - release 1.1, clean checkout
+     - ``9db0107``
+     - GDS, views, SIGNOFF PASS, own checks
+     - +6.8 (+2.8 before the ECO)
+     - 0
+     - +6.0 (FF); -14.0 before the ECO
+     - 0
+     - 0 (router and sign-off)
+     - 138,250
+     - 43,025
+     - release_1.1.rst

@@ -77,10 +77,10 @@ delay line has a denser grid of its own (M5 straps of each net every 0.96 um,
 much as a bank from a sixth of the area, and it sits under a VSS and a VDD
 strap of the SoC grid assumed below.
 
-The IR analysis takes each macro's power from its Liberty view at the
-workload's activity: about 5.3 mW for each 256x64 bank and 6.3 mW for the
-32x46 delay line. That is more than the specification's 2.5 mW and 0.8 mW,
-and both rest on the macros' abstract views, so the drop is an estimate.
+The IR analysis takes each macro's power as the specification's 2.5 mW
+(256x64) or 0.8 mW (32x46) plus its Liberty view's power at the workload's
+activity: about 2.9 mW for each bank and 4.8 mW for the delay line. Both
+rest on the macros' abstract views, so the drop is an estimate.
 
 The block expects the SoC's M8 straps to run horizontally over it, VDD and
 VSS in turn 10.8 um apart, so that each net repeats every 21.6 um: VDD at
@@ -91,11 +91,13 @@ on each net, which ``flow/power_sources.tcl`` writes into the
 sign-off configuration from the power grid stage. A coarser SoC grid raises
 the drop.
 
-On the release 1.0 run (commit ``f1b40b5``, ``runs/release_1.0.rst``) the
-block draws 70.75 mW at TT over the sustained workload (50 us of the
-``workload`` case at full load), of which 48.9 mW in the nine macros, 6.4 mW
-in the clock network and 1.3 mW of leakage. The static drop with those
-feeds is 1.27% on VDD (8.92 mV) and 1.06% on VSS (7.42 mV), both at the
+On the release 1.1 run (commit ``9db0107``, ``runs/release_1.1.rst``) the
+block draws 49.33 mW at TT over the sustained workload (50 us of the
+``workload`` case at full load), of which 27.8 mW in the nine macros
+(20.8 mW of them the specification's fixed powers), 6.2 mW in the clock
+network and 1.3 mW of leakage. Release 1.0 drew 70.75 mW, before the macro
+clocks were gated (``runs/power_recovery.rst``). The static drop with those
+feeds is 0.98% on VDD (6.83 mV) and 0.81% on VSS (5.69 mV), both at the
 delay line, against the 2.5% limit. Both figures rest on the macros' Liberty
 powers and the assumed SoC grid, so they are estimates, and the activity
 comes from a simulation without cell delays, so glitch power is left out.
@@ -105,21 +107,29 @@ Clock
 
 ``clk`` enters on the south edge and drives one tree, balanced over every
 register and the ten SRAM clock pins (the eight banks take one each, the
-delay line two). Its insertion delay from the ``clk`` pin and its skew over
-those 14,554 sinks, on the final database of the release 1.0 run
+delay line two). Each SRAM clock pin sits behind a clock gate of its own
+(``ICGx4``, beside the pin), which opens only in the cycles in which that
+macro port is read or written, and in shift. Its insertion delay from the
+``clk`` pin and its skew over those 14,554 sinks, the macro pins behind
+their gates included, on the final database of the release 1.1 run
 (``scripts/check_skew.tcl``, with the sign-off extraction):
 
-=======  ============  ============  ============  ==========
-Corner   Earliest (ps) Mean (ps)     Latest (ps)   Skew (ps)
-=======  ============  ============  ============  ==========
-SS       387.0         416.0         450.5         63.5
-TT       285.8         307.2         332.6         46.7
-FF       198.7         214.6         235.7         37.0
-=======  ============  ============  ============  ==========
+=======  =============  =============  =============  ==========
+Corner   Earliest (ps)  Mean (ps)      Latest (ps)    Skew (ps)
+=======  =============  =============  =============  ==========
+SS       387.6          410.5          455.8          68.2
+TT       285.3          302.8          335.1          49.7
+FF       198.9          211.1          234.5          35.6
+=======  =============  =============  =============  ==========
 
 The port budgets count from the mean arrival at the registers that the ports
-reach, 388.8 ps at SS, 287.6 ps at TT and 229.9 ps at FF as sign-off reads
-it, and those registers lie within 27.5 ps of that mean at SS. The timing
+reach, 383.6 ps at SS, 283.4 ps at TT and 226.2 ps at FF as sign-off reads
+it, and those registers lie within 28.9 ps of that mean at SS.
+
+The SoC sees the macro clock gates only through the power figures: a bank's
+clock runs in 2 cycles of every 24 at full load and the delay line's while
+the transform steps, so the block's current follows the traffic more
+closely than in release 1.0. The timing
 models carry the insertion delay as the clock tree path arcs of ``clk``,
 so the SoC's tree balances against the model.
 
@@ -253,7 +263,7 @@ Hand-off views
 ``make views`` writes the views of the block from the final database into
 ``build/cardigan_cpe/final/views/`` and checks them. No view is committed:
 each is rebuilt from the checkout, and the figures below are those of the
-release 1.0 run of commit ``f1b40b5`` (``runs/release_1.0.rst``).
+release 1.1 run of commit ``9db0107`` (``runs/release_1.1.rst``).
 
 =============================  ==============================================
 File                           Contents
@@ -329,14 +339,14 @@ A model contains:
 
 Since the arcs are measured from the ``clk`` pin, they include the insertion
 delay. ``make views`` prints a summary of each model. On the final database
-of the release 1.0 run it gave:
+of the release 1.1 run it gave:
 
 =========================================  ==============  ==============  ==============
 Figure (ps)                                SS              FF              TT
 =========================================  ==============  ==============  ==============
-clock-to-output, every output              515.3 to 710.7  293.1 to 403.5  374.6 to 515.9
-largest setup constraint of an input       86.9            15.4            39.0
-largest hold constraint of an input        256.5           167.2           199.7
+clock-to-output, every output              496.7 to 681.6  281.2 to 386.1  359.9 to 494.1
+largest setup constraint of an input       82.8            6.1             31.7
+largest hold constraint of an input        269.0           167.7           205.8
 =========================================  ==============  ==============  ==============
 
 No path from a port passes through an SRAM, so the arcs do not rest on the

@@ -399,12 +399,12 @@ What was not checked
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. The SRAMs were taken as their LEF
   pins in DRC and LVS.
-* The DRC deck ran on a sample of 94 of the die's 468 windows, and 50,608
-  markers in 17 rules that stock blocks break too were not judged.
+* The DRC deck ran on a sample of 94 of the die's 468 windows, and 50,107
+  markers in 15 rules that stock blocks break too were not judged.
 * The equivalence and RTL comparisons hold ``scan_en`` at 0. The chains were
   checked by a shift simulation of the final netlist, eight chains of 1,818
   flops end to end, not by ATPG; no fault coverage is claimed.
 * The timing models hold the functional mode only. Scan shift at the top is
   to be timed on the netlist and SPEF with ``cardigan_cpe_shift.sdc``.
-* Setup at SS has +0.4 ps and hold at FF +1.7 ps at sign-off: little in hand
+* Setup at SS has +6.8 ps and hold at FF +6.0 ps at sign-off: little in hand
   for the top level's own OCV and for hold inside a larger flat timing run.

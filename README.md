@@ -204,8 +204,8 @@ then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
 and the macro clock check with its damaged RTL. On a clean clone of
 release 1.1 with its documents it took 1,018 s (17 minutes) through
-`.ci/run`, and 799 s for release 1.0, each with a release run or its
-checks beside it.
+`.ci/run` with nothing beside it, and 799 s for release 1.0 with a release
+run beside it.
 
 CI does not run the clock tree, routing, the ECO, the GDS, the views, the
 other sign-off groups (rtl, gatesim, equiv, lvs, drc, timing, electrical,

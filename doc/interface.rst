@@ -132,12 +132,30 @@ Address  Register         Contents
 0x3      ``FLOOR``        energy floor, 24 bits
 0x4      ``BLOCKS``       well-formed blocks accepted since reset, 32 bits, wrapping
 0x5      ``DISCARDS``     blocks discarded since reset, 32 bits, wrapping
-0x6-0xF  reserved         zero
+0x6      ``REVISION``     release and metal revision, 24 bits
+0x7-0xF  reserved         zero
 =======  ===============  ====================================================
 
 ``BLOCKS`` and ``DISCARDS`` count blocks that ended ahead of the readback.
 A block in progress when the packet arrives counts only after it ends, so
 its count shows in a later readback.
+
+``REVISION`` holds these fields.
+
+=====  ==============  ========================================================
+Bits   Field           Contents
+=====  ==============  ========================================================
+35:24  unused          zero
+23:16  major           1 for release 1.2
+15:8   minor           2 for release 1.2
+7:0    metal revision  0 as taped out, changed only by a metal-only change
+=====  ==============  ========================================================
+
+Release 1.2 therefore reads ``0x0_0001_0200``. Major and minor are the
+release number, fixed in the RTL. A metal-only change leaves them as they are
+and flips metal revision bits instead. Each of these bits comes from a tie
+cell of its own, with a spare tie cell of the other value placed beside it,
+so that one bit is flipped by moving one connection.
 
 Banks and word layouts
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ Estimates enter on the west edge and flow east.
 Unit              Module               Function
 ================  ===================  ============================================================
 Ingress           ``cpe_ingress``      input skid buffer, block framing, configuration packets,
-                                       settings and reselect marks, command queue
+                                       settings and reselect marks, registers, command queue
 Transform         ``cpe_idft``         64-point inverse DFT, radix-2^3 single-path delay
                                        feedback, block admission
 Tap selector      ``cpe_tap_select``   bin rounding and power, strongest eight bins, ping-pong
@@ -37,7 +37,11 @@ Egress            ``cpe_egress``       output FIFO, stall request, AXI4-Stream m
 
 SRAMs, clock gates and the reset registers sit behind wrappers:
 ``cpe_sram_256x64`` (``fakeram_256x64``), ``cpe_sram_32x46``
-(``fakeregfile_32x46``, two-port) and ``cpe_clock_gate`` (``ICGx1`` cell).
+(``fakeregfile_32x46``, two-port) and ``cpe_clock_gate`` (``ICGx1`` cell). The
+one kit cell that the RTL instantiates outside a wrapper is the tie cell. The
+ingress instantiates eight of them, ``TIELOx1`` for a 0 and ``TIEHIx1`` for a
+1, one for each metal revision bit of the ``REVISION`` register, so that each
+bit is a cell of its own that a metal-only change can reconnect.
 
 Number formats
 --------------

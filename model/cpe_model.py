@@ -16,6 +16,10 @@ STEP_RESET = 0x0800
 THRESHOLD_RESET = 0x0CCD
 FLOOR_RESET = 0x000400
 ID_VALUE = 0x43504531
+REVISION_MAJOR = 1
+REVISION_MINOR = 2
+METAL_REVISION = 0x00
+REVISION_VALUE = REVISION_MAJOR << 16 | REVISION_MINOR << 8 | METAL_REVISION
 
 SET_STEP, SET_THRESH, SET_FLOOR, RESELECT, CLEAR, READ_REG, READ_BANK = range(1, 8)
 
@@ -316,7 +320,7 @@ class Cardigan:
 
     def register(self, address):
         values = {0: ID_VALUE | LANES_DEFAULT << 32, 1: self.step, 2: self.threshold,
-                  3: self.floor, 4: self.blocks, 5: self.discards}
+                  3: self.floor, 4: self.blocks, 5: self.discards, 6: REVISION_VALUE}
         return values.get(address, 0)
 
     def execute(self, command):
@@ -495,6 +499,13 @@ def check_framing():
     assert model.output[-2] == (1, 4 | 1 << 9, 1)
 
 
+def check_registers():
+    model = Cardigan()
+    model.run([packet_beat(READ_REG, address) for address in (0, 6, 7, 15)])
+    values = [value for _, _, value in model.output]
+    assert values == [0x4_4350_4531, 0x0_0001_0200 | METAL_REVISION, 0, 0], [hex(value) for value in values]
+
+
 def check_clear_readback():
     samples = [(300 * ((n * 7) % 9 - 4), 150 * ((n * 5) % 7 - 3)) for n in range(64)]
     model = Cardigan()
@@ -510,7 +521,7 @@ def check_clear_readback():
 
 
 CHECKS = [check_tables, check_package, check_arithmetic, check_transform, check_selection,
-          check_nlms_step, check_framing, check_clear_readback]
+          check_nlms_step, check_framing, check_registers, check_clear_readback]
 
 
 def self_test():

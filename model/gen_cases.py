@@ -339,14 +339,16 @@ def case_clear_readback():
     beats += block((5, 0), 2)
     beats += [read_bank(1, stream(5, 0, 0))]
 
-    # clear of all users, a clear of an idle user, then every bank and register
+    # clear of all users, a clear of an idle user, then every bank and register,
+    # REVISION at address 6 among them
     beats += block((2, 0), 3)
     beats += [packet(CLEAR, 1, user=0), packet(CLEAR, 0, user=6)]
     beats += [read_bank(bank, stream(2, 0, 5)) for bank in range(16)]
     beats += block((2, 0), 4)
     beats += [read_bank(bank, stream(2, 0, 5)) for bank in range(16)]
     beats += [read_reg(address) for address in range(16)]
-    return beats, "clears and readbacks aimed at streams in flight, every bank and register", None
+    return beats, "clears and readbacks aimed at streams in flight, every bank and register " \
+                  "(REVISION among them)", None
 
 
 # a stream sequence whose prediction and then error saturate at slot 13

@@ -61,6 +61,9 @@ module cpe_ingress #(
   localparam logic [15:0] THRESHOLD_RESET = 16'h0CCD;
   localparam logic [23:0] FLOOR_RESET     = 24'h000400;
   localparam logic [35:0] ID_VALUE        = {4'(LANES), 32'h43504531};
+  localparam logic [7:0]  REVISION_MAJOR  = 8'd1;
+  localparam logic [7:0]  REVISION_MINOR  = 8'd2;
+  localparam logic [7:0]  METAL_REVISION  = 8'd0;
 
   // region reset and stall
   (* keep *) logic reset;
@@ -364,6 +367,24 @@ module cpe_ingress #(
     end
   end
 
+  // Metal revision
+  // Each bit comes from a kit tie cell of its own, which the flow keeps in
+  // place beside a spare tie of the other value. A metal-only change then
+  // flips a bit by moving one connection.
+  logic [7:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal_revision
+    if (METAL_REVISION[bit_index]) begin : g_high
+      TIEHIx1_ASAP7_75t_R u_tie (
+        .H (metal_revision[bit_index])
+      );
+    end else begin : g_low
+      TIELOx1_ASAP7_75t_R u_tie (
+        .L (metal_revision[bit_index])
+      );
+    end
+  end
+
   // register value, captured when the packet is parsed
   logic [35:0] register_value;
 
@@ -375,6 +396,7 @@ module cpe_ingress #(
       4'h3:    register_value = {12'd0, floor};
       4'h4:    register_value = {4'd0, blocks};
       4'h5:    register_value = {4'd0, discards};
+      4'h6:    register_value = {12'd0, REVISION_MAJOR, REVISION_MINOR, metal_revision};
       default: register_value = 36'd0;
     endcase
   end

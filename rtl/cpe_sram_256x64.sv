@@ -1,9 +1,8 @@
 // Single-port 256x64 bank with a two-entry read skid buffer.
 //
-// The macro drives its output for one cycle after a read and unknown after
-// that, so read data that the consumer does not take in that cycle (because
-// of the stall) is kept here and delivered in order. The skid buffer runs
-// during the stall.
+// The macro's output is taken only in the cycle after a read, so read data
+// that the consumer does not take in that cycle (because of the stall) is
+// kept here and delivered in order. The skid buffer runs during the stall.
 //
 // The macro's clock is gated by its chip enable, because the macro draws
 // its clock pin's power at every edge whether or not it is enabled.

@@ -75,7 +75,9 @@ while IFS= read -r file; do
 done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
 [ ${#sources[@]} -gt 0 ] || stop "no RTL files in design.json"
 
-models=("$root/sim/ICGx1_ASAP7_75t_R.v" "$root/sim/fakeram_256x64.v" "$root/sim/fakeregfile_32x46.v")
+# Kit cells that the RTL instantiates, and the macros
+models=("$root/sim/ICGx1_ASAP7_75t_R.v" "$root/sim/TIEHIx1_ASAP7_75t_R.v" "$root/sim/TIELOx1_ASAP7_75t_R.v"
+  "$root/sim/fakeram_256x64.v" "$root/sim/fakeregfile_32x46.v")
 bench=$root/tb/cpe_tb.sv
 probe=$root/scripts/check_macro_clocks_probe.sv
 for file in "${models[@]}" "${sources[@]}" "$bench" "$probe"; do

@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan pdn scan global_place repair place early check check-bad test ci clean-flow
+.PHONY: synth floorplan pdn scan global_place repair spares place early check check-bad test ci clean-flow
 
 synth:
 	@$(STAGE) synth $(RUN)/1_synth.v $(VERILOG_FILES) flow/config.mk flow/synth_canonicalize.tcl -- \
@@ -63,8 +63,13 @@ repair: global_place
 	@$(STAGE) repair $(RUN)/6_repair.odb $(RUN)/5_global_place.odb flow/repair.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) flow/repair.tcl
 
-place: repair
-	@$(STAGE) detail_place $(RUN)/placed.odb $(RUN)/6_repair.odb flow/detail_place.tcl $(FLOW_SCRIPTS) -- \
+spares: repair
+	@$(STAGE) spares $(RUN)/6_spares.odb $(RUN)/6_repair.odb flow/spares.tcl $(FLOW_SCRIPTS) -- \
+	  $(OPENROAD) flow/spares.tcl
+	@grep -h '^spares:' $(RUN)/logs/spares.log
+
+place: spares
+	@$(STAGE) detail_place $(RUN)/placed.odb $(RUN)/6_spares.odb flow/detail_place.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) flow/detail_place.tcl
 	@$(STAGE) report_place $(RUN)/reports/placed_timing.txt $(RUN)/placed.odb flow/report_place.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) flow/report_place.tcl
@@ -125,6 +130,7 @@ clean-flow:
 
 # Clock tree, routing and GDS
 include flow/backend.mk
+include eco/eco.mk
 -include flow/docs.mk
 
 # Sign-off: every result rebuilt from this checkout, the sign-off command in

@@ -695,6 +695,147 @@ The measured size stands as the corrected plan. The tables by unit and by
 kind are in doc/cells.rst, which scripts/unit_cells.py generates from the
 synthesis statistics.
 
+ECO readiness
+-------------
+
+Once the base layers are out, a fix can only rewire cells that are already
+placed. The block therefore carries 48 groups of spare cells, 2,208 cells
+with an area of 308.6 um^2 (1.6% of the cells and 1.4% of the cell area of
+release 1.1). A group is sized for the fixes a metal change makes here: a
+logic change of about 30 gates with up to eight flops in one unit (the
+front end's command path and the readback path included), a clock gate's
+enable, or a timing fix with a buffer, a stronger driver or a delay cell.
+
+================  =========  =====  ===========
+Spare cell        Per group  Total  Area (um^2)
+================  =========  =====  ===========
+``INVx2``         4          192    11.2
+``NAND2x1``       4          192    16.8
+``NOR2x1``        4          192    16.8
+``AND2x2``        2          96     8.4
+``OR2x2``         2          96     8.4
+``XOR2x1``        2          96     16.8
+``XNOR2x1``       2          96     16.8
+``AOI22x1``       2          96     14.0
+``OAI22x1``       2          96     14.0
+``AO22x1``        2          96     12.6
+``AOI21x1``       2          96     11.2
+``OAI21x1``       2          96     11.2
+``BUFx2``         1          48     3.5
+``BUFx6f``        1          48     7.0
+``INVx4``         1          48     4.2
+``HB4xp67``       1          48     4.9
+``DFFHQNx1``      8          384    112.0
+``ICGx1``         1          48     12.6
+``TIELOx1``       2          96     4.2
+``TIEHIx1``       1          48     2.1
+Total             46         2,208  308.6
+================  =========  =====  ===========
+
+All spares are RVT. The groups are spread by the logic they serve. The
+core is cut into squares of 36 um, and each square with 150 logic cells or
+more gets a group at the centre of its cells. A square with more than 4,500
+cells (the lanes and the transform) gets two, one at the centre of each
+half. A group is then moved to the nearest place that is clear of the
+macros by 4 um and of their pin edges by 10 um, so no group stands in a
+lane's channel between its banks or in front of the delay line's pins. As
+placed, every logic cell has a complete group within 35 um.
+
+The spares are created after tie repair and scan stitching, in the flow's
+spares stage ahead of detailed placement, so no later step rebuilds them.
+Their instance names start with ``spare_g`` and the group number. Every
+input is held by one of the group's two low ties, outputs stay open, and
+the high tie stands spare for a fix that needs a one. The combinational
+spares and the ties are dont_touch, so repair never resizes, buffers or
+removes them. The flops and the clock gate are not, because the tree
+builder must reconnect the gate's clock pin.
+
+The eight spare flops of a group hang on the group's own clock gate, whose
+``CLK`` is on the clock tree and whose ``ENA`` and ``SE`` are tied low. The
+flops never see an edge, so they draw no clock power, and the timer treats
+their clocks as constant, which leaves no unclocked register. The tree
+builder would give each closed gate a delay chain of its own, so the gates
+are taken off the clock before it runs and each is hung afterwards on the
+nearest net of the free clock that arrives about a gate's delay (45 ps)
+ahead of the median register, as the design's own gates do. A fix opens
+the gate by moving its enable from the tie to the new logic. The spare
+flops are plain ``DFFHQNx1`` on no scan chain and not on ``scan_en``.
+
+The project's own checks count spares as follows. The floorplan check
+requires every spare flop to be off the chains, the gating check counts
+spare flops apart from the design's flops (each must sit behind a spare
+gate), and the skew check leaves out the spare gates, which are no sinks
+like the design's own gates, and the spare flops, which carry no clock. The spare check
+(``scripts/check_spares.tcl``) holds the final database to this section:
+the count by kind and of groups, every input on a tie, no output loaded,
+every logic cell within the distance above of a complete group, and the
+revision ties below.
+
+Each bit of the ``REVISION`` register's metal revision comes from a kit
+tie cell instantiated in the RTL (``TIELOx1`` for the 0 bits of release
+1.2), an RVT tie that the flow's tie repair, which works on the LVT ties,
+does not copy or move. The spares stage places a spare tie of the other
+value within 1 um of each of them (``spare_revision_tie_0`` to ``_7``),
+and keeps both dont_touch. A metal-only change flips a bit by moving the
+bit's load from one tie's output to the other.
+
+Fill and decap
+--------------
+
+Every free site of the core holds a decap cell where one fits and a fill
+cell elsewhere. The decap cells are ``DECAPx10`` down to ``DECAPx1`` (22 to
+4 sites wide), and ``FILLER`` and ``FILLERxp5`` close the gaps of fewer
+than four sites. Both come in the Vt of their neighbours.
+
+We add decap for the edge that ends a stall. The stall holds every clock
+gate in the same cycle (see `Stall`_), so the first edge after it switches
+the whole gated clock network at once: 381 gates, the 3,069 tree buffers
+below them and the clock pins of 14,482 flops. In the stalled cycle before,
+only the trunk above the gates switched. The idle logic is the only
+reservoir that the block has of its own, and it holds far less than that
+edge draws.
+
+The figures below are estimates on the final database of release 1.1
+(commit ``9db0107``) at TT and 0.7 V, made by ``scripts/decap_charge.tcl``.
+The edge is timed with every gate open and the data still. A net takes its
+charge on the rising edge whole, and a cell's internal charge is split
+evenly between the two edges. The idle logic holds half of its nets'
+capacitance between the rails, because a net held high couples its load to
+VSS through its driver. The decap cells were simulated in ngspice on the
+kit's extracted netlists.
+
+===========================================  ==========  =========================
+Quantity                                     Value       Note
+===========================================  ==========  =========================
+charge of the edge that ends a stall         32.8 pC     gated clock network
+charge of the logic that edge launches       16.3 pC     a whole cycle at the
+                                                         sustained workload
+idle logic between the rails                 168 pF      half of 336 pF of nets
+one ``DECAPx10`` (22 sites)                  5.36 fF     24 pA leakage
+decap in the free sites after the ECO        236 pF      85,744 cells
+droop of the clock edge, no decap            195 mV      27.9% of 0.7 V
+droop of the clock edge, with decap          81 mV       11.6% of 0.7 V
+===========================================  ==========  =========================
+
+The droop is the charge divided by the capacitance, as if nothing else fed
+the rails during the edge. It overstates the real droop, since the SoC grid
+brings charge in over M8 and M9 within the edge, but the decap more than
+halves it at no cost in area or timing.
+
+Decap goes in during the ECO stage, after its hold buffers are legalized and
+before it routes. Placed earlier, it would leave no gap wide enough for the
+smallest buffer that the repair may use (``BUFx2``, five sites), and the
+stage needs free sites for its hold buffers (1,850 cells in release 1.1). On a copy of release 1.1's routed
+database the stage placed 85,744 decap cells (15,094 um^2) and 76,818 fill
+cells, routed with 0 violations, and the GDS passed DRC and LVS. Where the
+ECO finds nothing to mend, the stage adds the same cells to the routed
+database, whose wires they do not touch because the cells have no signal
+pin. The finishing stage's fill then finds no gap left.
+
+The decap cells have no Liberty view, so sign-off's power leaves them out,
+and the netlists leave them out like fill and taps. They switch nothing,
+and their leakage is about 1 uW in ngspice, so the power figures stand.
+
 RTL freeze
 ----------
 

@@ -91,6 +91,17 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
+# Spare clock gates off the tree
+# The tree builder gives each closed spare gate a delay chain of its own,
+# which put their clock pins 300 ps after the registers. They are hung on
+# the built tree instead.
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_gate [$inst getName]]} continue
+  [$inst findITerm CLK] disconnect
+  lappend spare_gates $inst
+}
+
 # Tree
 # No non-default rules, because repair after the tree can stop on them
 # (ODB-0445).
@@ -241,6 +252,8 @@ set branches {}
 set latest 0.0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  # spare gates are held closed, so their flops carry no clock
+  if {[string match spare_* [$inst getName]]} continue
   set arrivals {}
   foreach leaf [concat [list [[$inst findITerm GCLK] getNet]] [leaf_nets [[$inst findITerm GCLK] getNet]]] {
     foreach iterm [$leaf getITerms] {
@@ -314,6 +327,9 @@ proc is_register_clock {iterm} {
     return 0
   }
   set master [[$iterm getInst] getMaster]
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    return 0
+  }
   return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]}]
 }
 
@@ -543,6 +559,61 @@ foreach entry $macro_gates {
     $name $macro_pin $gate_name [$best getName] [dbu_um $distance] $added $stage_delay $arrival \
     [expr {$target eq "none" ? "none" : [format %.1f $target]}]]
 }
+
+# Spare clock gates back on the tree
+# Each spare gate takes the nearest net of the free clock that arrives about
+# a gate's delay (45 ps) ahead of the median register, as the design's own
+# gates do, so that spare flops that a fix clocks land near the median.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals {}
+dict for {net_name sinks} [register_leaves] {
+  foreach sink $sinks {
+    lappend arrivals [lindex $sink 1]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set spare_target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 45.0}]
+set spare_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [clock_domain $net] ne "root"} continue
+  set points {}
+  set total 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lappend points [iterm_xy $iterm]
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+    incr loads
+  }
+  if {!$loads || abs($total / $loads - $spare_target) > 15.0} continue
+  lappend spare_nets [list $net $points]
+}
+set farthest 0.0
+foreach gate $spare_gates {
+  lassign [iterm_xy [$gate findITerm CLK]] x y
+  set best {}
+  foreach candidate $spare_nets {
+    lassign $candidate net points
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {![llength $best] || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "cts: no free-clock net near [$gate getName]"
+  }
+  [$gate findITerm CLK] connect [lindex $best 0]
+  set farthest [expr {max($farthest, [dbu_um [lindex $best 1]])}]
+}
+puts [format "cts: %d spare clock gates on free-clock nets arriving near %.1f ps, the farthest %.1f um away" \
+  [llength $spare_gates] $spare_target $farthest]
 
 # Timing with the built tree
 # The port budgets follow the tree's mean arrival, so the SDC is read again.

@@ -1,7 +1,7 @@
 # Legal placement
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 6_repair
+load_stage 6_spares
 
 detailed_placement
 optimize_mirroring

@@ -74,3 +74,9 @@ cells-check-bad: synth
 	    echo "cells-check-bad: the $$name report failed, but not on its damage" >&2; exit 1; }; \
 	done
 	@echo "cells-check-bad: every damaged report fails as it should"
+
+# Spare groups and revision ties of the integration notes
+
+.PHONY: spares-table
+spares-table: finish
+	CPE_CHECK_DB=$(FINAL)/final.odb CPE_SPARE_TABLE=$(abspath doc/spares.rst) $(OPENROAD) scripts/spare_table.tcl

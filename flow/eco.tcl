@@ -64,7 +64,42 @@ foreach corner {slow fast} {
 }
 report_corners 10_eco_before
 
-# Nothing to mend: the routed database goes on unchanged.
+# Decap and fill
+# Decap goes in only after the ECO's hold buffers are legalized, since in the
+# free sites before the repair it would leave them no room. The placer must
+# close every gap, so fill cells take what the decap cells leave.
+proc place_decap {} {
+  global vt_tags
+  set masters {}
+  foreach tag $vt_tags {
+    foreach size {10 6 4 2 1} {
+      lappend masters DECAPx${size}_ASAP7_75t_$tag
+    }
+  }
+  foreach tag $vt_tags {
+    lappend masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $masters
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set decaps 0
+  set fillers 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match DECAP* [$master getName]]} {
+      incr decaps
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    } elseif {[string match FILLER* [$master getName]]} {
+      incr fillers
+    }
+  }
+  puts [format "10_eco: %d decap cells (%.1f um2), %d fill cells" $decaps $area $fillers]
+}
+
+# Nothing to mend: the routed database goes on unchanged, with decap and fill
+# added. Those cells have no signal pin, and their first-metal shapes stay
+# inside the cell outline, so the kept wires do not change.
 set worst_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]],
                           [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
@@ -72,8 +107,10 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [sta::redirect_string_end]
 if {$worst_setup >= 0 && $worst_hold >= 0 && ![string match *VIOLATED* $electrical]} {
+  place_decap
+  check_placement -verbose
   write_db [file join $results 10_eco.odb]
-  puts "10_eco: no violation on extracted parasitics, routed database kept"
+  puts "10_eco: no violation on extracted parasitics, routed database kept with decap and fill"
   exit
 }
 
@@ -196,6 +233,10 @@ foreach net [$block getNets] {
   }
 }
 puts "10_eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed, $removed nets to route again"
+
+place_decap
+check_placement -verbose
+
 if {$incremental} {
   global_route -end_incremental
 } else {

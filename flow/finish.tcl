@@ -49,7 +49,7 @@ write_def [file join $final final.def]
 set physical {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
     lappend physical [$master getName]
   }
 }
@@ -86,9 +86,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set cells 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![string match FILLER* $name] && ![string match TAPCELL* $name]} {
+  if {![regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
     incr cells
   }
 }
-puts "final: $cells cells without fill and taps"
+puts "final: $cells cells without fill, decap and taps"
 report_design_area

@@ -374,10 +374,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set flops 0
 set left_out 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential]} continue
   if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  # spare flops stay off the chains
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match SDF* [$master getName]]} {
+      fail "spare flop [$inst getName] is a scan flop"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [[[$block findBTerm scan_en] getNet] getName]} {
+        fail "spare flop [$inst getName] is on scan_en"
+      }
+    }
+    incr spare_flops
+    continue
+  }
   incr flops
   if {![string match SDFH* [$master getName]] || ![dict exists $chained $inst]} {
     if {$left_out < 5} {
@@ -392,7 +406,7 @@ if {$longest - $shortest > 1} {
   fail "chains unbalanced: $lengths"
 }
 if {$left_out == 0 && $longest - $shortest <= 1} {
-  pass "8 chains of $shortest to $longest flops hold all $flops flops"
+  pass "8 chains of $shortest to $longest flops hold all $flops flops, $spare_flops spare flops off the chains"
 }
 
 if {$failures} {

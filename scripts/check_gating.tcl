@@ -76,9 +76,19 @@ proc clock_source {net} {
 set sources {gate 0 port 0 logic 0 open 0}
 set gates {}
 set examples {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [is_clock_gate $master]} continue
+  # spare flops sit behind their group's closed gate and are counted apart
+  if {[string match spare_* [$inst getName]]} {
+    lassign [clock_source [[$inst findITerm CLK] getNet]] kind name
+    if {$kind ne "gate" || ![string match spare_* $name]} {
+      fail "spare flop [$inst getName] is not behind a spare clock gate ($kind $name)"
+    }
+    incr spare_flops
+    continue
+  }
   set clock_pins {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "CLOCK"} {
@@ -103,9 +113,9 @@ if {$flops == 0} {
   fail "no flops found in $database"
 } else {
   set share [expr {100.0 * [dict get $sources gate] / $flops}]
-  set text [format "%d of %d flops (%.2f%%) behind %d clock gates, %d on the free clock, %d clocked from other logic, %d unclocked" \
+  set text [format "%d of %d flops (%.2f%%) behind %d clock gates, %d on the free clock, %d clocked from other logic, %d unclocked, %d spare flops apart" \
     [dict get $sources gate] $flops $share [dict size $gates] [dict get $sources port] \
-    [dict get $sources logic] [dict get $sources open]]
+    [dict get $sources logic] [dict get $sources open] $spare_flops]
   if {$share >= $limit} {
     puts "ok   $text, limit $limit%"
   } else {

@@ -57,11 +57,24 @@ sta::worst_slack_cmd max
 
 # Sinks
 set sinks {}
+# Spare flops are left out: their gate is tied closed, so no clock reaches
+# them.
+set spare_flops 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spare_flops
+    continue
+  }
   dict set sinks [get_full_name $pin] $pin
 }
 set macro_pins 0
+set spare_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
+  # spare gates, like the design's own, are no sinks
+  if {[string match spare_*_gate [$inst getName]]} {
+    incr spare_gates
+    continue
+  }
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[string match *clk [[$iterm getMTerm] getName]]} {
@@ -95,8 +108,8 @@ foreach {corner side} $corner_sides {
     }
   }
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  set text [format "%s skew %.1f ps over %d sinks (%d SRAM clock pins), insertion delay mean %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" \
-    $corner $skew [dict size $sinks] $macro_pins [expr {$total / max(1, [dict size $sinks])}] {*}$earliest {*}$latest]
+  set text [format "%s skew %.1f ps over %d sinks (%d SRAM clock pins; %d spare gates and %d spare flops left out), insertion delay mean %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" \
+    $corner $skew [dict size $sinks] $macro_pins $spare_gates $spare_flops [expr {$total / max(1, [dict size $sinks])}] {*}$earliest {*}$latest]
   if {$skew <= $limit} {
     puts "ok   $text"
   } else {

@@ -9,7 +9,7 @@ CHECK_SIM = CPE_CHECK_TIMEOUT=$(CHECK_TIMEOUT)
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
   check-gating check-gating-bad check-vt check-vt-bad check-util check-util-bad check-final check-routed-bad \
-  check-macro-clocks check-macro-clocks-bad
+  check-macro-clocks check-macro-clocks-bad check-spares check-spares-bad
 
 # A check passes only with a zero exit and its own pass line.
 # $(1) check name, $(2) command
@@ -90,6 +90,16 @@ check-routed-bad: finish
 	$(call damage,m7,$(FINAL_DB))
 	$(call own_check_bad,check_m7_tracks,CPE_CHECK_DB=$(CHECKS)/bad/m7.odb $(CHECK_OPENROAD) scripts/check_m7_tracks.tcl,^FAIL reserved M7 tracks carry 1 signal)
 
+# Spare cells against the plan's kit
+check-spares: finish
+	$(call own_check,check_spares,CPE_CHECK_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl)
+
+check-spares-bad: finish
+	$(call damage,spares,$(FINAL_DB))
+	$(call own_check_bad,check_spares,CPE_CHECK_DB=$(CHECKS)/bad/spares.odb $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL spare_g00_nand2x1_0/A is not on a tie cell)
+	@grep -qE '^FAIL [0-9]+ spare groups, the plan gives' $(CHECKS)/check_spares_bad.log || { \
+	  echo "check_spares did not see the removed group, see $(CHECKS)/check_spares_bad.log" >&2; exit 1; }
+
 # SRAM clock pins pulse only at accesses, on the RTL in the workload bench
 check-macro-clocks:
 	$(call own_check,check_macro_clocks,$(CHECK_SIM) CPE_CHECK_WORK=$(CHECKS)/macro_clocks scripts/check_macro_clocks.sh)
@@ -99,6 +109,6 @@ check-macro-clocks-bad:
 	@scripts/damage_macro_clocks.sh $(CHECKS)/bad/macro_clocks_rtl
 	$(call own_check_bad,check_macro_clocks,$(CHECK_SIM) CPE_MACRO_RTL=$(CHECKS)/bad/macro_clocks_rtl CPE_CHECK_WORK=$(CHECKS)/macro_clocks_bad scripts/check_macro_clocks.sh,^FAIL workload: idle edges at 8 of 10 macro clock pins)
 
-checks: check-scan-shift check-reset-x check-gating check-vt check-util check-final check-routed skew check-macro-clocks
+checks: check-scan-shift check-reset-x check-gating check-vt check-util check-final check-routed skew check-macro-clocks check-spares
 
-checks-bad: check-scan-shift-bad check-reset-x-bad check-gating-bad check-vt-bad check-util-bad check-routed-bad check-skew-bad check-bad check-macro-clocks-bad
+checks-bad: check-scan-shift-bad check-reset-x-bad check-gating-bad check-vt-bad check-util-bad check-routed-bad check-skew-bad check-bad check-macro-clocks-bad check-spares-bad

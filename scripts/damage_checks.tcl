@@ -10,6 +10,7 @@
 #   vt      every third logic cell becomes its SLVT twin
 #   die     the die grows 5% wider
 #   m7      a signal wire runs on the first reserved M7 track
+#   spares  one spare NAND2 input is left open and the last group is removed
 
 set damage $::env(CPE_DAMAGE)
 read_db $::env(CPE_DAMAGE_FROM)
@@ -188,6 +189,35 @@ switch $damage {
     $encoder addPoint $x [expr {[$die yMin] + 40000}]
     $encoder end
     puts "damage: wire on M7 at x $x dbu, track 64"
+  }
+
+  spares {
+    set nand [$block findInst spare_g00_nand2x1_0]
+    if {$nand eq "NULL"} {
+      error "no spare_g00_nand2x1_0 to damage"
+    }
+    foreach net [$block getNets] {
+      if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+      }
+    }
+    $nand setDoNotTouch 0
+    [$nand findITerm A] disconnect
+    set last ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_g(\d+)_} [$inst getName] -> group] && ($last eq "" || $group > $last)} {
+        set last $group
+      }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_g${last}_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "damage: spare_g00_nand2x1_0/A open, group $last removed ($removed cells)"
   }
 
   default {

@@ -21,6 +21,7 @@ checks=(
   pin_table:pins-check
   cell_tables:cells-check
   macro_clocks:check-macro-clocks
+  spares:check-spares
 )
 for entry in "${checks[@]}"; do
   key=${entry%%:*}
@@ -36,7 +37,7 @@ for entry in "${checks[@]}"; do
 done
 
 for target in check-scan-shift-bad check-reset-x-bad check-gating-bad check-vt-bad check-util-bad \
-    check-routed-bad check-skew-bad check-bad check-views-bad pins-check-bad cells-check-bad check-macro-clocks-bad; do
+    check-routed-bad check-skew-bad check-bad check-views-bad pins-check-bad cells-check-bad check-macro-clocks-bad check-spares-bad; do
   if make --no-print-directory "$@" "$target"; then
     echo "own $target: the damaged input fails"
   else

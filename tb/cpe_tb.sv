@@ -181,8 +181,12 @@ module cpe_tb;
   endfunction
 
   task automatic load_case();
+    string cases;
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    // a metal change's sign-off reads its patched copy of the cases
+    cases = "tests/cases/";
+    void'($value$plusargs("cases=%s", cases));
+    folder = {cases, case_name, "/"};
     if (!file_exists({folder, "length.hex"}) || !file_exists({folder, "input.hex"}) || !file_exists({folder, "expect.hex"})) begin
       fail($sformatf("case %s is missing: %s needs length.hex, input.hex and expect.hex", case_name, folder));
       return;

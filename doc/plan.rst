@@ -775,8 +775,10 @@ Each bit of the ``REVISION`` register's metal revision comes from a kit
 tie cell instantiated in the RTL (``TIELOx1`` for the 0 bits of release
 1.2), an RVT tie that the flow's tie repair, which works on the LVT ties,
 does not copy or move. The spares stage places a spare tie of the other
-value within 1 um of each of them (``spare_revision_tie_0`` to ``_7``),
-and keeps both dont_touch. A metal-only change flips a bit by moving the
+value 0.5 um beside each of them (``spare_revision_tie_0`` to ``_7``), and
+keeps both dont_touch. Legalization moves some by a row or two, so the
+final database holds each spare tie of the other value within 2 um of its
+bit's tie. A metal-only change flips a bit by moving the
 bit's load from one tie's output to the other.
 
 Fill and decap

@@ -59,6 +59,19 @@ proc read_list {file} {
   return $values
 }
 
+# Markers of a checker report, one string each: type, sources, box and layer
+proc report_markers {file} {
+  set markers {}
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach {all type sources box layer} [regexp -all -inline \
+      {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]+) on Layer (\S+)} $text] {
+    lappend markers [list $type $sources $box $layer]
+  }
+  return $markers
+}
+
 # Net statements of a DEF as OpenROAD writes it, one line per path
 proc def_nets {file} {
   set statements {}
@@ -122,6 +135,35 @@ if {$step eq "patch"} {
   if {![llength $loads] || [llength [$net getBTerms]]} {
     fail "revision bit $bit: net [$net getName] has [llength $loads] cell loads and [llength [$net getBTerms]] ports"
   }
+
+  # Markers of the base
+  # The router's checker can find markers on the base itself around the
+  # change (spacing at ends of wires that the router's patches once covered,
+  # seen on the closure run). They are listed here, on a window 4 um around
+  # the ties and loads, so that the splice step fails only on new ones.
+  set margin [expr {4 * [$block getDbUnitsPerMicron]}]
+  set boxes [list [$tie getBBox] [$spare getBBox]]
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  set base_window [list \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+  set base_report [file join $reports eco_base_drc.rpt]
+  drt::check_drc -box $base_window -output_file $base_report -marker_name base
+  set base_markers [report_markers $base_report]
+  if {[llength $base_markers] != [[$block findMarkerCategory base] getMarkerCount]} {
+    fail "read [llength $base_markers] of [[$block findMarkerCategory base] getMarkerCount] base markers from $base_report"
+  }
+  write_list [file join $work base_window.txt] $base_window
+  set channel [open [file join $work base_markers.txt] w]
+  foreach marker $base_markers {
+    puts $channel $marker
+  }
+  close $channel
+  puts "eco_patch: [llength $base_markers] checker markers on the base in ($base_window)"
 
   # The change
   # The loads stay on their net, which the spare drives from now on, and the
@@ -380,10 +422,37 @@ if {$step eq "splice"} {
   set y2 [expr {[tcl::mathfunc::max {*}[lmap box $window {lindex $box 3}]] + $margin}]
   set drc_report [file join $reports eco_splice_drc.rpt]
   drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $drc_report -marker_name eco
-  set markers [[$block findMarkerCategory eco] getMarkerCount]
-  puts "eco_splice: $markers checker markers in ($x1 $y1) ($x2 $y2)"
-  if {$markers > 0} {
-    reject "$markers checker markers around the changed nets, see $drc_report"
+  set count [[$block findMarkerCategory eco] getMarkerCount]
+  set markers [report_markers $drc_report]
+  if {[llength $markers] != $count} {
+    reject "read [llength $markers] of $count markers from $drc_report"
+  }
+
+  # A marker counts as new unless the base had it, inside the base's window,
+  # and it names none of the changed nets.
+  lassign [read_list [file join $work base_window.txt]] bx1 by1 bx2 by2
+  set channel [open [file join $work base_markers.txt]]
+  set base_markers [split [string trim [read $channel]] \n]
+  close $channel
+  if {$x1 < $bx1 || $y1 < $by1 || $x2 > $bx2 || $y2 > $by2} {
+    reject "the window ($x1 $y1) ($x2 $y2) reaches outside the base's ($bx1 $by1) ($bx2 $by2)"
+  }
+  set new 0
+  foreach marker $markers {
+    set named 0
+    foreach name $changed {
+      if {[string first "net:$name" [lindex $marker 1]] >= 0} {
+        set named 1
+      }
+    }
+    if {$named || $marker ni $base_markers} {
+      puts "eco_splice: new marker $marker"
+      incr new
+    }
+  }
+  puts "eco_splice: $count checker markers in ($x1 $y1) ($x2 $y2), $new of them new"
+  if {$new > 0} {
+    reject "$new new checker markers around the changed nets, see $drc_report"
   }
 
   set touched [read_list [file join $work removed_layers.txt]]

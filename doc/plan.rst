@@ -827,12 +827,19 @@ halves it at no cost in area or timing.
 Decap goes in during the ECO stage, after its hold buffers are legalized and
 before it routes. Placed earlier, it would leave no gap wide enough for the
 smallest buffer that the repair may use (``BUFx2``, five sites), and the
-stage needs free sites for its hold buffers (1,850 cells in release 1.1). On a copy of release 1.1's routed
-database the stage placed 85,744 decap cells (15,094 um^2) and 76,818 fill
-cells, routed with 0 violations, and the GDS passed DRC and LVS. Where the
-ECO finds nothing to mend, the stage adds the same cells to the routed
-database, whose wires they do not touch because the cells have no signal
-pin. The finishing stage's fill then finds no gap left.
+stage needs free sites for its hold buffers (1,850 cells in release 1.1,
+2,199 in release 1.2). On release 1.2 the stage placed 83,438 decap cells
+(14,632.9 um^2) and 76,692 fill cells and routed with 0 violations. The
+finishing stage's fill then finds no gap left.
+
+Where the ECO finds nothing to mend, the stage adds the same cells to the
+routed database, whose wires they do not touch because the cells have no
+signal pin. That branch has a known fault, older than the decap: it writes
+the database after extraction, which drops the router's patches, and a
+trial on release 1.1's database gave thousands of M2 area and V1 enclosure
+errors. No release has taken the branch, since each ECO had hold misses to
+mend. The fix (write the routed copy with decap and fill ahead of the
+extraction) waits for the next change to the flow.
 
 The decap cells have no Liberty view, so sign-off's power leaves them out,
 and the netlists leave them out like fill and taps. They switch nothing,

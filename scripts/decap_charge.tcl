@@ -1,16 +1,9 @@
-# Charge of the clock edge that ends a stall, against the capacitance that holds the supply
+# Charge of the clock edge that ends a stall, against the capacitance between the rails
 #
 # Usage: openroad -exit -no_init scripts/decap_charge.tcl
 # CPE_CHECK_DB names the final database (default build/cardigan_cpe/final/final.odb),
 # CPE_SPEF its parasitics at TT (default sign-off's) and CPE_POWER_TABLE the
 # instance table of a sign-off power run (default sign-off's), for the logic.
-#
-# The clock edge is timed at TT with every clock gate open and the data still,
-# as in the first cycle after a stall. A net's charge comes on the rising edge
-# whole, a cell's internal charge half on each edge. Charge per cycle is
-# power / (V f). The idle logic holds half of its nets' capacitance between the
-# rails, since a net held high couples its load to VSS through the driver. The
-# decap cells are simulated in ngspice on the kit's extracted netlists.
 
 set database [expr {[info exists ::env(CPE_CHECK_DB)] ? $::env(CPE_CHECK_DB) : "build/cardigan_cpe/final/final.odb"}]
 set spef [expr {[info exists ::env(CPE_SPEF)] ? $::env(CPE_SPEF) : "build/signoff/cardigan_cpe/parasitics/TT.spef"}]
@@ -35,7 +28,8 @@ if {[auto_execok ngspice] eq ""} {
 }
 
 # Decap cells in ngspice
-# The kit's models need device names that start with N.
+# Capacitance from the AC current at 1 GHz across the rails, leakage from the
+# operating point. The kit's models need device names that start with N.
 proc decap_cell {cell} {
   global kit_dir supply frequency
   set tag [lindex [split $cell _] end]
@@ -69,8 +63,9 @@ proc decap_cell {cell} {
   close $channel
   set here [pwd]
   cd $folder
-  set status [catch {exec ngspice -b $deck 2>@1} output]
+  catch {exec ngspice -b $deck 2>@1} output
   cd $here
+  file delete -force $folder
   if {![regexp {i\(v1\) = (\S+)} $output -> current] ||
       ![regexp {imag\S* = (\S+)} $output -> capacitance]} {
     fail "ngspice gave no result for $cell: [string range $output end-400 end]"
@@ -78,7 +73,8 @@ proc decap_cell {cell} {
   return [list [expr {$capacitance * 1e15}] [expr {-$current * 1e12}]]
 }
 
-# Design at TT
+# Design at TT, every clock gate open and the data still, as in the first
+# cycle after a stall
 set lib_dir [file join $platform_dir lib NLDM]
 foreach tag {L R} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -158,7 +154,9 @@ proc power {name} {
   return [sta::instance_power [sta::find_instance $name] $scene]
 }
 
-# Rising-edge charge in pC: switching whole, internal half
+# Rising-edge charge in pC from power, a cycle's charge being P / (V f). A
+# net draws its charge from VDD on the rising edge, and a cell's internal
+# charge is split evenly between the edges.
 proc edge_charge {internal switching} {
   global supply frequency
   return [expr {($switching + 0.5 * $internal) / ($supply * $frequency) * 1e12}]
@@ -173,7 +171,6 @@ foreach name [dict keys $gated_buffers] {
 }
 set gate_switching 0.0
 foreach gate $gates {
-  if {[dict exists $gated_macros [$gate getName]]} continue
   set gate_switching [expr {$gate_switching + [lindex [power [$gate getName]] 1]}]
 }
 set flop_internal 0.0
@@ -211,6 +208,8 @@ close $channel
 set logic_charge [expr {$logic_power / ($supply * $frequency) * 1e12}]
 
 # Capacitance of the idle logic
+# Half of its nets' capacitance, since a net held high couples its load to
+# VSS through its driver and a net held low does not
 set signal_capacitance 0.0
 set unannotated 0
 foreach net [$block getNets] {
@@ -223,7 +222,7 @@ foreach net [$block getNets] {
   }
   set signal_capacitance [expr {$signal_capacitance + [$sta_net capacitance $scene max]}]
 }
-if {$unannotated > 10} {
+if {$unannotated} {
   fail "$unannotated nets have no parasitics from $spef"
 }
 set intrinsic [expr {0.5 * $signal_capacitance * 1e12}]
@@ -269,6 +268,9 @@ puts [format "decap_charge: idle logic %.1f pF (half of %.1f pF of signal nets, 
   $intrinsic [expr {$signal_capacitance * 1e12}] $unannotated]
 puts [format "decap_charge: decap %.1f pF in %d cells, leakage %.2f uW; %d free sites left" \
   $decap [tcl::mathop::+ 0 {*}[dict values $decap_counts]] [expr {$decap_leakage * $supply * 1e6}] $free_sites]
+
+# Droop as the charge over the capacitance, with nothing else feeding the
+# rails during the edge
 set total [expr {$intrinsic + $decap}]
 foreach {what charge} [list "clock edge" $clock_charge "clock edge and logic" [expr {$clock_charge + $logic_charge}]] {
   puts [format "decap_charge: droop of the %s %.1f mV (%.2f%% of %.2f V) on %.1f pF" \

@@ -223,12 +223,75 @@ specification, the wrappers and the kit's views.
        so nothing depends on it. The comment is left until the next RTL
        change, since the RTL is frozen.
      - RTL assertions ``read_in_time`` and ``line_one_read`` in every run.
+       Mended in release 1.2 with the REVISION change.
 
 Cases worked through without a fault: a late or glitching enable (the
 gate's ENA setup and hold are timed at sign-off in both modes), the read
 skid buffer against a macro output that now holds, the zero sweep, scan
 shift with the gates opened by ``scan_en``, the two delay-line gates on one
 enable, and equivalence across the flow's resize of the gates to ``ICGx4``.
+
+ECO readiness
+-------------
+
+The plan of release 1.2 (spare groups, revision ties, decap) was read for
+faults in ordinary operation of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - Tie cells in the RTL stop every Verilator run that has no model for
+       them, ``check_macro_clocks`` first, so ``make test`` fails.
+     - high
+     - Models of ``TIELOx1`` and ``TIEHIx1`` from their Liberty functions in
+       ``sim/``, given to the macro clock check and its damaged RTL. The
+       netlist simulations already take the kit's cell models.
+     - ``make test`` and ``make signoff`` on the new RTL, damaged copies
+       included (release 1.2 run).
+   * - R12-2
+     - Spare flops stop the tree builder (dont_touch), leave unclocked
+       registers, or fail the gating, skew, scan and floorplan checks.
+     - high
+     - Flops and their gate are not dont_touch. The gate's enables are tied
+       low, which the timer reads as a constant clock, so no register is
+       unclocked. The tree builder gave the closed gates delay chains 300 ps
+       late, so they are hung on the built tree. Each check says how spares
+       count.
+     - Placement and clock tree stages with spares, ``check_timing_setup``
+       and the constrained group, ``check_gating``, ``check_skew``,
+       ``check_floorplan`` and ``check_scan_shift`` on the final database.
+   * - R12-3
+     - Decap in the free sites before the ECO leaves no room for its hold
+       buffers.
+     - medium
+     - Decap goes in after the ECO stage's legalization and before its
+       routing.
+     - The release 1.2 ECO stage: 2,199 cells legalized, then 83,438 decap
+       cells, routed with 0 violations.
+   * - R12-4
+     - Tie repair copies each tie cell to every load and removes the
+       original, so a revision tie placed beside its spare, or the spares'
+       ties, would move or multiply.
+     - high
+     - The revision ties are RVT and tie repair works on the LVT ties. The
+       spares and their ties are created after tie repair.
+     - ``check_spares``: count by kind, the eight revision ties under their
+       RTL names, each spare within 2 um.
+   * - R12-5
+     - An incremental reroute of a routed database shorted nearly every kept
+       net (3.1 million violations).
+     - high
+     - The trial routes the changed net alone in a scratch session that
+       holds every other net as special wiring, then splices the route in.
+     - The trial on the closure and release databases: 0 router violations,
+       0 new checker markers, frozen layers unchanged (``runs/eco_trial.rst``).
 
 Decisions
 ---------

@@ -23,7 +23,7 @@ proc xy {inst} {
 # Units by the nearest logic cell's instance path
 proc unit_of {name} {
   foreach {pattern unit} {
-    {^g_lane\[(\d)\]} lane
+    {^g_lane\\?\[(\d)\\?\]} lane
     {^u_idft/} transform
     {^u_tap_select/} {tap selector}
     {^u_norm/} normalization
@@ -115,7 +115,7 @@ dict for {group members} $groups {
 puts $channel "=====  =======  =======  ==============\n"
 
 puts $channel "Metal revision\n--------------\n"
-puts $channel "===  ======================================  =================  ================\nBit  Tie                                     Tie place (um)     Spare place (um)\n===  ======================================  =================  ================"
+puts $channel "===  ===========================================  =================  ========================\nBit  Tie                                          Tie place (um)     Spare place (um)\n===  ===========================================  =================  ========================"
 for {set bit 0} {$bit < 8} {incr bit} {
   set tie ""
   foreach inst [$block getInsts] {
@@ -127,9 +127,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
   if {$tie eq "" || $spare eq "NULL"} {
     error "revision bit $bit has no tie or no spare"
   }
-  puts $channel [format "%-3d  %-38s  %-17s  %s" $bit "[kind_of $tie] [regsub {^.*/} [$tie getName] {}]" \
+  puts $channel [format "%-3d  %-43s  %-17s  %s" $bit "[kind_of $tie] [string map {\\ {}} [regsub {^.*/} [$tie getName] {}]]" \
     [format "%.3f, %.3f" {*}[xy $tie]] "[kind_of $spare] [format "%.3f, %.3f" {*}[xy $spare]]"]
 }
-puts $channel "===  ======================================  =================  ================"
+puts $channel "===  ===========================================  =================  ========================"
 close $channel
 puts "spare_table: [dict size $groups] groups written to $output"

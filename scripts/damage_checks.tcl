@@ -160,6 +160,8 @@ switch $damage {
       set name [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
       if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+      # odb refuses to swap the dont_touch spares and revision ties
+      if {[$inst isDoNotTouch]} continue
       if {[incr index] % 3} continue
       set twin [$db findMaster ${stem}SL]
       if {$twin ne "NULL" && [$inst swapMaster $twin]} {

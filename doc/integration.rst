@@ -91,16 +91,26 @@ on each net, which ``flow/power_sources.tcl`` writes into the
 sign-off configuration from the power grid stage. A coarser SoC grid raises
 the drop.
 
-On the release 1.1 run (commit ``9db0107``, ``runs/release_1.1.rst``) the
-block draws 49.33 mW at TT over the sustained workload (50 us of the
-``workload`` case at full load), of which 27.8 mW in the nine macros
-(20.8 mW of them the specification's fixed powers), 6.2 mW in the clock
-network and 1.3 mW of leakage. Release 1.0 drew 70.75 mW, before the macro
-clocks were gated (``runs/power_recovery.rst``). The static drop with those
-feeds is 0.98% on VDD (6.83 mV) and 0.81% on VSS (5.69 mV), both at the
-delay line, against the 2.5% limit. Both figures rest on the macros' Liberty
-powers and the assumed SoC grid, so they are estimates, and the activity
-comes from a simulation without cell delays, so glitch power is left out.
+On the release 1.2 run (``runs/release_1.2.rst``) the block draws 49.79 mW
+at TT over the sustained workload (50 us of the ``workload`` case at full
+load), of which 27.8 mW in the nine macros (20.8 mW of them the
+specification's fixed powers), 6.6 mW in the clock network and 1.3 mW of
+leakage. Release 1.1 drew 49.33 mW and release 1.0 70.75 mW, before the
+macro clocks were gated (``runs/power_recovery.rst``). The static drop with
+those feeds is 0.98% on VDD (6.84 mV) and 0.81% on VSS (5.69 mV), both at
+the delay line, against the 2.5% limit. Both figures rest on the macros'
+Liberty powers and the assumed SoC grid, so they are estimates, and the
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Every free site of the core holds a decap cell where one fits (83,438
+``DECAPx1`` to ``DECAPx10`` cells, 14,632.9 um^2, about 236 pF between the
+rails in ngspice) and fill elsewhere. The decap is there for the clock edge
+that ends a stall, which opens every clock gate at once and draws an
+estimated 32.8 pC; with the decap and the idle logic the block alone would
+droop at most 81 mV over that edge, before the SoC grid feeds it. The decap
+cells have no Liberty view and are left out of the gate netlists and of the
+power figures like fill and taps.
 
 Clock
 -----
@@ -111,20 +121,23 @@ delay line two). Each SRAM clock pin sits behind a clock gate of its own
 (``ICGx4``, beside the pin), which opens only in the cycles in which that
 macro port is read or written, and in shift. Its insertion delay from the
 ``clk`` pin and its skew over those 14,554 sinks, the macro pins behind
-their gates included, on the final database of the release 1.1 run
+their gates included, on the final database of the release 1.2 run
 (``scripts/check_skew.tcl``, with the sign-off extraction):
 
 =======  =============  =============  =============  ==========
 Corner   Earliest (ps)  Mean (ps)      Latest (ps)    Skew (ps)
 =======  =============  =============  =============  ==========
-SS       387.6          410.5          455.8          68.2
-TT       285.3          302.8          335.1          49.7
-FF       198.9          211.1          234.5          35.6
+SS       389.4          411.9          452.4          62.9
+TT       287.0          303.4          335.9          48.9
+FF       199.4          211.3          237.4          38.0
 =======  =============  =============  =============  ==========
 
+The 48 spare clock gates hang on the tree too, with their enables tied
+closed, so their 384 flops carry no clock and are not counted as sinks.
+
 The port budgets count from the mean arrival at the registers that the ports
-reach, 383.6 ps at SS, 283.4 ps at TT and 226.2 ps at FF as sign-off reads
-it, and those registers lie within 28.9 ps of that mean at SS.
+reach, 384.8 ps at SS, 283.9 ps at TT and 226.4 ps at FF as sign-off reads
+it, and those registers lie within 40.2 ps of that mean at SS.
 
 The SoC sees the macro clock gates only through the power figures: a bank's
 clock runs in 2 cycles of every 24 at full load and the delay line's while
@@ -257,21 +270,44 @@ is never timed at 1 GHz. Sign-off times it at the 5 ns shift period after its
 must settle one shift period ahead of the first edge that uses the new value,
 a capture edge at 1 GHz included.
 
+Revision and spare cells
+------------------------
+
+``READ_REG`` register 0x6, ``REVISION``, reads ``0x0_0001_0200`` in release
+1.2: major 1, minor 2, metal revision 0 (``doc/interface.rst``). Each metal
+revision bit is a tie cell of its own, ``u_ingress/g_metal_revision[N].g_low.u_tie``,
+with a spare tie of the other value, ``spare_revision_tie_N``, within 2 um.
+A metal-only change flips a bit by moving the bit's load from one tie to
+the other, so software can tell the metal revisions apart.
+
+The block carries 48 spare groups (``spare_g00`` to ``spare_g47``), 2,208
+cells with an area of 308.6 um^2. Each group has 30 gates, ``BUFx2``,
+``BUFx6f``, ``INVx4`` and ``HB4xp67``, eight ``DFFHQNx1`` behind a spare
+``ICGx1`` whose enables are tied low, and two low and one high tie. Every
+input sits on a tie, every output is open, and the combinational spares and
+ties are dont_touch. Every logic cell lies within 29.0 um of a complete
+group. The spares are in the gate netlists and the abstract's cell area
+like any other cell; the spare flops are on no scan chain. ``doc/spares.rst``
+lists each group's place and the revision ties, generated from the release
+1.2 final database by ``scripts/spare_table.tcl`` (``make spares-table``).
+For a later fix, ``[frozen]`` can name the spares by the prefix
+``spare_``.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of the block from the final database into
 ``build/cardigan_cpe/final/views/`` and checks them. No view is committed:
 each is rebuilt from the checkout, and the figures below are those of the
-release 1.1 run of commit ``9db0107`` (``runs/release_1.1.rst``).
+release 1.2 run (``runs/release_1.2.rst``).
 
 =============================  ==============================================
 File                           Contents
 =============================  ==============================================
-``cardigan_cpe.gds``           layout with fill, as the flow streams it (the
+``cardigan_cpe.gds``           layout with decap and fill, as the flow streams it (the
                                SRAMs as their abstract cells)
 ``cardigan_cpe.lef``           abstract, ``CLASS BLOCK``, the die outline
-``cardigan_cpe.v``             gate netlist, without tap and fill cells
+``cardigan_cpe.v``             gate netlist with the spares, without tap, decap and fill cells
 ``cardigan_cpe_pg.v``          the same netlist with ``VDD`` and ``VSS``
                                ports and every cell's supply pins connected
 ``cardigan_cpe_nominal.spef``  parasitics of the routed block
@@ -339,14 +375,14 @@ A model contains:
 
 Since the arcs are measured from the ``clk`` pin, they include the insertion
 delay. ``make views`` prints a summary of each model. On the final database
-of the release 1.1 run it gave:
+of the release 1.2 run it gave:
 
 =========================================  ==============  ==============  ==============
 Figure (ps)                                SS              FF              TT
 =========================================  ==============  ==============  ==============
-clock-to-output, every output              496.7 to 681.6  281.2 to 386.1  359.9 to 494.1
-largest setup constraint of an input       82.8            6.1             31.7
-largest hold constraint of an input        269.0           167.7           205.8
+clock-to-output, every output              519.5 to 702.9  295.8 to 397.7  377.6 to 508.7
+largest setup constraint of an input       100.1           8.3             38.8
+largest hold constraint of an input        270.0           168.1           207.4
 =========================================  ==============  ==============  ==============
 
 No path from a port passes through an SRAM, so the arcs do not rest on the
@@ -399,12 +435,17 @@ What was not checked
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. The SRAMs were taken as their LEF
   pins in DRC and LVS.
-* The DRC deck ran on a sample of 94 of the die's 468 windows, and 50,107
+* The DRC deck ran on a sample of 94 of the die's 468 windows, and 51,810
   markers in 15 rules that stock blocks break too were not judged.
 * The equivalence and RTL comparisons hold ``scan_en`` at 0. The chains were
   checked by a shift simulation of the final netlist, eight chains of 1,818
   flops end to end, not by ATPG; no fault coverage is claimed.
 * The timing models hold the functional mode only. Scan shift at the top is
   to be timed on the netlist and SPEF with ``cardigan_cpe_shift.sdc``.
-* Setup at SS has +6.8 ps and hold at FF +6.0 ps at sign-off: little in hand
+* Setup at SS has +4.9 ps and hold at FF +4.9 ps at sign-off: little in hand
   for the top level's own OCV and for hold inside a larger flat timing run.
+* The decap figure is an estimate from typical views and the abstract SRAM
+  views, with no dynamic analysis of the droop.
+* No spare has been used in a real fix. The trial metal change
+  (``runs/eco_trial.rst``) moved one revision bit and was signed off on eight
+  groups only.

@@ -660,11 +660,11 @@ Size
 ----
 
 The specification started from an estimate of about 50,000 placed cells. The
-synthesized netlist at four lanes has 121,912 cells (the nine SRAM macros
-and their ten clock gates among them) with an area of 21,455.1 um^2. Scan,
-the clock tree, repair and the ECO's hold buffers bring the final database
-of release 1.1 (commit ``9db0107``) to 138,250 cells, the nine macros
-included and taps and fill left out.
+synthesized netlist at four lanes has 121,958 cells (the nine SRAM macros,
+their ten clock gates and the eight revision ties among them) with an area
+of 21,460.3 um^2. Scan, the spares, the clock tree, repair and the ECO's
+hold buffers bring the final database of release 1.2 to 142,306 cells, the
+nine macros and 2,216 spares included and taps, decap and fill left out.
 
 =============  =======  ======  ===========
 Unit           Cells    Flops   Area (um^2)
@@ -678,8 +678,8 @@ normalization  14,455   807     1,890.4
 sequencer      4,570    791     567.0
 reduction      3,074    672     458.0
 egress         2,244    743     343.1
-ingress        1,939    480     276.9
-total          121,912  14,544  21,455.1
+ingress        1,985    480     282.1
+total          121,958  14,544  21,460.3
 =============  =======  ======  ===========
 
 The multipliers take 44% of the netlist, with 25,152 cells in the four lane
@@ -700,7 +700,7 @@ ECO readiness
 
 Once the base layers are out, a fix can only rewire cells that are already
 placed. The block therefore carries 48 groups of spare cells, 2,208 cells
-with an area of 308.6 um^2 (1.6% of the cells and 1.4% of the cell area of
+with an area of 308.6 um^2 (1.6% of the cells and 1.7% of the cell area of
 release 1.1). A group is sized for the fixes a metal change makes here: a
 logic change of about 30 gates with up to eight flops in one unit (the
 front end's command path and the readback path included), a clock gate's

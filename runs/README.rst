@@ -162,3 +162,36 @@ something has a record beside this table.
      - 138,250
      - 43,025
      - release_1.1.rst
+   * - spares, first clock tree
+     - ``629a097`` RTL, spares stage with the spare gates on the tree
+     - clock tree (stopped: spare gates 300 ps late, skew 343 ps)
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - about 137,000
+     - 43,025
+     - eco_readiness.rst
+   * - spares and decap, closure run
+     - ``08ba9af``
+     - GDS after the ECO, trial metal change
+     - +4.9 (+7.0 before the ECO)
+     - 0
+     - +6.4 (FF); -2.9 before the ECO
+     - 0
+     - 0 (router)
+     - 142,306
+     - 43,025
+     - eco_readiness.rst, eco_trial.rst
+   * - release 1.2, clean checkout (restarted at the ECO after an out-of-memory stop)
+     - flow inputs of ``08ba9af``
+     - GDS, views, SIGNOFF PASS, own checks, trial metal change
+     - +4.9 (+7.0 before the ECO)
+     - 0
+     - +4.9 (FF, sign-off); -2.9 before the ECO
+     - 0
+     - 0 (router and sign-off)
+     - 142,306
+     - 43,025
+     - release_1.2.rst, eco_trial.rst

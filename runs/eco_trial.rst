@@ -187,7 +187,20 @@ changed nets``), and the outputs were removed.
 Release run of release 1.2
 --------------------------
 
-[release run: to be filled]
+The same target ran on the release run's final database (``ECO_BASE`` on
+the clone's final folder, ``ECO=build/eco_rel12``), beside the release
+run's own checks and ``--release`` run, in 1,960 s, of which 2 minutes for
+the three steps and the GDS. The steps printed the same lines as on the
+closure run (the same net, load, 9 base markers and 0 new ones, 0 router
+violations, M1 to M3 and V1 and V2 changed), and the eight groups passed
+with the same figures: frozen 22 of 22 (1 net rerouted, 0 cells moved),
+routing 6 of 6, drc 3 of 3, lvs 7 of 7, rtl 6 of 6, slack 36 of 36 (setup
++4.9 ps, hold +4.9 ps), bench 15 of 15 and electrical 13 of 13.
+
+So a metal-only change on the 1.2 base reaches its spare, moves no cell and
+leaves every layer above M3 and every via above V2 as it was. A real fix
+with gates of a spare group follows the same steps, with more nets in the
+route step's list.
 
 What was not run
 ----------------

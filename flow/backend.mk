@@ -56,20 +56,33 @@ routed-picture: gds
 	  klayout -zz -rd in_gds=$(FINAL)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	    -rd image=$(FINAL)/routed.png -r flow/routed_picture.py
 
+# Database under the own checks and the views
+# FINAL_TARGET writes $(FINAL)/final.odb and VIEWS_TARGET its GDS. A metal
+# change names its own final folder and a target that only checks for its
+# files, so that no check rebuilds the base or writes into its run.
+FINAL_TARGET ?= finish
+VIEWS_TARGET ?= $(if $(filter finish,$(FINAL_TARGET)),gds,$(FINAL_TARGET))
+FINAL_RESULTS ?= $(if $(filter finish,$(FINAL_TARGET)),$(RUN),$(FINAL))
+
 # Skew over every clock sink, SRAM clock pins included
-skew: finish
-	@CPE_CHECK_DB=$(FINAL)/final.odb $(OPENROAD) scripts/check_skew.tcl | grep -E '^(ok|FAIL|check_skew)'
-	@CPE_CHECK_DB=$(FINAL)/final.odb CPE_SKEW_TT=1 $(OPENROAD) scripts/check_skew.tcl | grep -E '^(ok|FAIL|check_skew)'
+SKEW_CHECK = CPE_CHECK_DB=$(FINAL)/final.odb CPE_CHECK_SPEF=$(FINAL)/final.spef $(OPENROAD) scripts/check_skew.tcl
+
+skew: $(FINAL_TARGET)
+	@$(SKEW_CHECK) | grep -E '^(ok|FAIL|check_skew)'
+	@CPE_SKEW_TT=1 $(SKEW_CHECK) | grep -E '^(ok|FAIL|check_skew)'
 
 # The same check with a limit that the tree can't meet must fail.
-check-skew-bad: finish
-	@if CPE_CHECK_DB=$(FINAL)/final.odb CPE_SKEW_LIMIT_PS=5 $(OPENROAD) scripts/check_skew.tcl > $(RUN)/logs/skew_bad.log 2>&1; then \
+check-skew-bad: $(FINAL_TARGET)
+	@mkdir -p $(CHECKS)
+	@if CPE_SKEW_LIMIT_PS=5 $(SKEW_CHECK) > $(CHECKS)/check_skew_bad.log 2>&1; then \
 	  echo "check-skew-bad: a 5 ps limit passed" >&2; exit 1; fi
-	@grep '^FAIL' $(RUN)/logs/skew_bad.log
+	@grep '^FAIL' $(CHECKS)/check_skew_bad.log
+	@grep -qE '^FAIL slow skew .* limit 5 ps' $(CHECKS)/check_skew_bad.log || { \
+	  echo "check-skew-bad: failed, but not on the limit, see $(CHECKS)/check_skew_bad.log" >&2; exit 1; }
 	@echo "check-skew-bad: the tight limit fails as it should"
 
 # Reserved M7 tracks on the routed design
-check-routed: finish
+check-routed: $(FINAL_TARGET)
 	@CPE_CHECK_DB=$(FINAL)/final.odb $(OPENROAD) scripts/check_m7_tracks.tcl | grep -E '^(ok|FAIL|check_m7_tracks)'
 
 # Supply feed points for sign-off's IR analysis, from the power grid stage.

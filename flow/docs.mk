@@ -1,45 +1,46 @@
 # Pin table of the integration notes
 
 PINS_COMMITTED ?= doc/pins.rst
-PINS_REGENERATED = $(RUN)/reports/pins.rst
-PINS_DAMAGED = $(RUN)/reports/pins_damaged.rst
+PINS_REGENERATED = $(CHECKS)/pins.rst
+PINS_DAMAGED = $(CHECKS)/pins_damaged.rst
 
 .PHONY: pins pins-check pins-check-bad
 
-pins: finish
+pins: $(FINAL_TARGET)
 	CPE_CHECK_DB=$(FINAL)/final.odb $(OPENROAD) scripts/pin_table.tcl
 
-# The committed table against one written afresh from the final database
-pins-check: finish
-	@mkdir -p $(RUN)/reports $(RUN)/logs
+# The committed table against one written afresh from the final database.
+# A metal-only change must leave it as it is.
+pins-check: $(FINAL_TARGET)
+	@mkdir -p $(CHECKS)
 	@CPE_CHECK_DB=$(FINAL)/final.odb CPE_PIN_TABLE=$(PINS_REGENERATED) \
-	  $(OPENROAD) scripts/pin_table.tcl > $(RUN)/logs/pin_table.log 2>&1 || { \
-	  grep -h '^pin_table:' $(RUN)/logs/pin_table.log; \
-	  echo "pins-check: no table written, see $(RUN)/logs/pin_table.log" >&2; exit 1; }
+	  $(OPENROAD) scripts/pin_table.tcl > $(CHECKS)/pin_table.log 2>&1 || { \
+	  grep -h '^pin_table:' $(CHECKS)/pin_table.log; \
+	  echo "pins-check: no table written, see $(CHECKS)/pin_table.log" >&2; exit 1; }
 	@diff -u $(PINS_COMMITTED) $(PINS_REGENERATED) || { \
 	  echo "pins-check: $(PINS_COMMITTED) differs from the final database, run make pins" >&2; exit 1; }
 	@echo "pins-check: $(PINS_COMMITTED) matches the final database"
 
 # The first pin's y moved by one M4 pitch must fail, and on that pin
-pins-check-bad: finish
-	@mkdir -p $(RUN)/reports $(RUN)/logs
+pins-check-bad: $(FINAL_TARGET)
+	@mkdir -p $(CHECKS)
 	@awk '!moved && /^``/ { y = $$NF; $$0 = substr($$0, 1, length($$0) - length(y)) sprintf("%.3f", y + 0.048); moved = 1 } \
 	  { print }' doc/pins.rst > $(PINS_DAMAGED)
 	@! cmp -s doc/pins.rst $(PINS_DAMAGED) || { echo "pins-check-bad: no position was changed" >&2; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pins-check PINS_COMMITTED=$(PINS_DAMAGED) \
-	  > $(RUN)/logs/pins_bad.log 2>&1; then \
-	  echo "pins-check-bad: the damaged table passed, see $(RUN)/logs/pins_bad.log" >&2; exit 1; fi
-	@grep -E '^[-+]``|^pins-check' $(RUN)/logs/pins_bad.log
+	  > $(CHECKS)/pins_bad.log 2>&1; then \
+	  echo "pins-check-bad: the damaged table passed, see $(CHECKS)/pins_bad.log" >&2; exit 1; fi
+	@grep -E '^[-+]``|^pins-check' $(CHECKS)/pins_bad.log
 	@moved=$$(awk '/^``/ { print $$1; exit }' $(PINS_DAMAGED)); \
-	  grep -qF -- "-$$moved " $(RUN)/logs/pins_bad.log || { \
+	  grep -qF -- "-$$moved " $(CHECKS)/pins_bad.log || { \
 	  echo "pins-check-bad: pins-check failed, but not on $$moved" >&2; exit 1; }
 	@echo "pins-check-bad: the damaged table fails as it should"
 
 # Cell tables of the plan, from the synthesis statistics
 
 CELLS_COMMITTED ?= doc/cells.rst
-CELLS_REGENERATED = $(RUN)/reports/cells.rst
-CELLS_DAMAGED = $(RUN)/reports/cells_damaged
+CELLS_REGENERATED = $(CHECKS)/cells.rst
+CELLS_DAMAGED = $(CHECKS)/cells_damaged
 SYNTH_STAT = $(RUN)/1_synth_stat.txt
 
 .PHONY: cells cells-check cells-check-bad
@@ -47,9 +48,11 @@ SYNTH_STAT = $(RUN)/1_synth_stat.txt
 cells: synth
 	python3 scripts/unit_cells.py $(SYNTH_STAT) $(CELLS_COMMITTED)
 
-# The committed tables against tables written afresh from the report
+# The committed tables against tables written afresh from the report. A
+# metal change keeps the synthesized netlist of its base, so the tables hold
+# for it too and the check reads the base's report.
 cells-check: synth
-	@mkdir -p $(RUN)/reports
+	@mkdir -p $(CHECKS)
 	@python3 scripts/unit_cells.py $(SYNTH_STAT) $(CELLS_REGENERATED)
 	@diff -u $(CELLS_COMMITTED) $(CELLS_REGENERATED) || { \
 	  echo "cells-check: $(CELLS_COMMITTED) differs from the synthesis statistics, run make cells" >&2; exit 1; }
@@ -78,5 +81,5 @@ cells-check-bad: synth
 # Spare groups and revision ties of the integration notes
 
 .PHONY: spares-table
-spares-table: finish
+spares-table: $(FINAL_TARGET)
 	CPE_CHECK_DB=$(FINAL)/final.odb CPE_SPARE_TABLE=$(abspath doc/spares.rst) $(OPENROAD) scripts/spare_table.tcl

@@ -372,14 +372,38 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend lengths $length
 }
+# A spare flop is used by a change when its D is on a net that none of its
+# group's ties drives, or its output drives a pin.
+proc is_used {inst} {
+  if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+    return 0
+  }
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL"} {
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal] && ![string match spare_g${group}_tie* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops 0
 set left_out 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential]} continue
   if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-  # spare flops stay off the chains
+  # Spare flops stay off the chains, also once a change uses them, since a
+  # metal change cannot stitch a flop into a chain.
   if {[string match spare_* [$inst getName]]} {
     if {[string match SDF* [$master getName]]} {
       fail "spare flop [$inst getName] is a scan flop"
@@ -390,6 +414,7 @@ foreach inst [$block getInsts] {
       }
     }
     incr spare_flops
+    incr used_flops [is_used $inst]
     continue
   }
   incr flops
@@ -406,7 +431,7 @@ if {$longest - $shortest > 1} {
   fail "chains unbalanced: $lengths"
 }
 if {$left_out == 0 && $longest - $shortest <= 1} {
-  pass "8 chains of $shortest to $longest flops hold all $flops flops, $spare_flops spare flops off the chains"
+  pass "8 chains of $shortest to $longest flops hold all $flops flops, $spare_flops spare flops off the chains ($used_flops used by a change)"
 }
 
 if {$failures} {

@@ -72,22 +72,67 @@ proc clock_source {net} {
   return [list logic [$net getName]]
 }
 
+# A spare flop is used by a change when its D is on a net that none of its
+# group's ties drives, or its output drives a pin.
+proc is_used {inst} {
+  if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+    return 0
+  }
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL"} {
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal] && ![string match spare_g${group}_tie* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A gate whose enable is on a low tie never opens.
+proc is_closed {gate} {
+  set enable [[$gate findITerm ENA] getNet]
+  if {$enable eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Flops by the source of their clock
+# Unused spare flops sit behind their group's gate and are counted apart.
+# The ones that a change uses are logic and count like the design's own.
 set sources {gate 0 port 0 logic 0 open 0}
 set gates {}
 set examples {}
 set spare_flops 0
+set used_flops 0
+set clocked_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [is_clock_gate $master]} continue
-  # spare flops sit behind their group's closed gate and are counted apart
   if {[string match spare_* [$inst getName]]} {
-    lassign [clock_source [[$inst findITerm CLK] getNet]] kind name
-    if {$kind ne "gate" || ![string match spare_* $name]} {
-      fail "spare flop [$inst getName] is not behind a spare clock gate ($kind $name)"
+    if {[is_used $inst]} {
+      incr used_flops
+    } else {
+      lassign [clock_source [[$inst findITerm CLK] getNet]] kind name
+      if {$kind ne "gate" || ![string match spare_* $name]} {
+        fail "spare flop [$inst getName] is not behind a spare clock gate ($kind $name)"
+      } elseif {![is_closed [$block findInst $name]]} {
+        incr clocked_spares
+      }
+      incr spare_flops
+      continue
     }
-    incr spare_flops
-    continue
   }
   set clock_pins {}
   foreach iterm [$inst getITerms] {
@@ -113,9 +158,9 @@ if {$flops == 0} {
   fail "no flops found in $database"
 } else {
   set share [expr {100.0 * [dict get $sources gate] / $flops}]
-  set text [format "%d of %d flops (%.2f%%) behind %d clock gates, %d on the free clock, %d clocked from other logic, %d unclocked, %d spare flops apart" \
+  set text [format "%d of %d flops (%.2f%%) behind %d clock gates, %d on the free clock, %d clocked from other logic, %d unclocked, %d spare flops used by a change among them, %d unused spare flops apart (%d behind an open gate)" \
     [dict get $sources gate] $flops $share [dict size $gates] [dict get $sources port] \
-    [dict get $sources logic] [dict get $sources open] $spare_flops]
+    [dict get $sources logic] [dict get $sources open] $used_flops $spare_flops $clocked_spares]
   if {$share >= $limit} {
     puts "ok   $text, limit $limit%"
   } else {

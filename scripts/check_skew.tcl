@@ -2,8 +2,9 @@
 # SS and FF, or at TT alone
 #
 # Usage: openroad -exit -no_init scripts/check_skew.tcl
-# CPE_CHECK_DB names the database (default: the final one), with its SPEF
-# beside it if there is one, and CPE_SKEW_LIMIT_PS the limit (default 80).
+# CPE_CHECK_DB names the database (default: the final one), CPE_CHECK_SPEF
+# its parasitics (default: the SPEF beside it if there is one), and
+# CPE_SKEW_LIMIT_PS the limit (default 80).
 # The script exits non-zero when the skew at either corner is over it.
 
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
@@ -44,7 +45,16 @@ set ::clock_tree_built 1
 read_sdc flow/cardigan_cpe_flow.sdc
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-set spef [file rootname $database].spef
+if {[info exists ::env(CPE_CHECK_SPEF)]} {
+  set spef $::env(CPE_CHECK_SPEF)
+  if {![file exists $spef]} {
+    puts "FAIL parasitics $spef not found"
+    puts "check_skew: 1 failures"
+    exit 1
+  }
+} else {
+  set spef [file rootname $database].spef
+}
 if {[file exists $spef]} {
   foreach corner [dict keys $corner_views] {
     read_spef -corner $corner $spef
@@ -55,26 +65,55 @@ if {[file exists $spef]} {
 }
 sta::worst_slack_cmd max
 
+# Spare gates
+# A spare gate whose enable is on its group's low tie passes no edge, and
+# its flops are left out. Every other spare flop is a sink, such as one
+# behind a gate that a change has opened.
+set block [ord::get_db_block]
+set closed_gates {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_gate [$inst getName]]} continue
+  set enable [[$inst findITerm ENA] getNet]
+  set tied 0
+  if {$enable ne "NULL"} {
+    foreach iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    dict set closed_gates [$inst getName] 1
+  }
+}
+
 # Sinks
 set sinks {}
-# Spare flops are left out: their gate is tied closed, so no clock reaches
-# them.
 set spare_flops 0
+set left_out 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
-  if {[string match spare_* [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {[string match spare_* $name]} {
+    set gate "NULL"
+    set clock [[$block findITerm $name] getNet]
+    if {$clock ne "NULL"} {
+      foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate ne "NULL" && [dict exists $closed_gates [$gate getName]]} {
+      incr left_out
+      continue
+    }
     incr spare_flops
-    continue
   }
-  dict set sinks [get_full_name $pin] $pin
+  dict set sinks $name $pin
 }
 set macro_pins 0
-set spare_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  # spare gates, like the design's own, are no sinks
-  if {[string match spare_*_gate [$inst getName]]} {
-    incr spare_gates
-    continue
-  }
+foreach inst [$block getInsts] {
+  # gates, spare or not, are no sinks
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[string match *clk [[$iterm getMTerm] getName]]} {
@@ -108,8 +147,9 @@ foreach {corner side} $corner_sides {
     }
   }
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  set text [format "%s skew %.1f ps over %d sinks (%d SRAM clock pins; %d spare gates and %d spare flops left out), insertion delay mean %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" \
-    $corner $skew [dict size $sinks] $macro_pins $spare_gates $spare_flops [expr {$total / max(1, [dict size $sinks])}] {*}$earliest {*}$latest]
+  set text [format "%s skew %.1f ps over %d sinks (%d SRAM clock pins and %d clocked spare flops among them; %d closed spare gates and their %d flops left out), insertion delay mean %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" \
+    $corner $skew [dict size $sinks] $macro_pins $spare_flops [dict size $closed_gates] $left_out \
+    [expr {$total / max(1, [dict size $sinks])}] {*}$earliest {*}$latest]
   if {$skew <= $limit} {
     puts "ok   $text"
   } else {

@@ -4,7 +4,7 @@
 # CPE_CHECK_DB names the database (default: the final one), CPE_PLAN the
 # specification whose section ECO readiness gives the kit, the group count,
 # the distance to a complete group and the distance of a revision tie to its
-# spare.
+# spare, and CPE_METAL_REVISION the metal revision that the ties must give.
 
 set database [expr {[info exists ::env(CPE_CHECK_DB)] ? $::env(CPE_CHECK_DB) : "build/cardigan_cpe/final/final.odb"}]
 set plan [expr {[info exists ::env(CPE_PLAN)] ? $::env(CPE_PLAN) : "doc/plan.rst"}]
@@ -64,6 +64,10 @@ if {![regexp {spare tie of the other\s+value within (\d+(?:\.\d+)?) um} $section
 if {[dict size $kit] < 5} {
   fail "the spare kit table in $plan has [dict size $kit] rows"
 }
+set expected_revision [expr {[info exists ::env(CPE_METAL_REVISION)] ? $::env(CPE_METAL_REVISION) : ""}]
+if {![string is integer -strict $expected_revision] || $expected_revision < 0 || $expected_revision > 255} {
+  fail "CPE_METAL_REVISION '$expected_revision' is no metal revision from 0 to 255"
+}
 if {$failures} finish
 
 if {![file exists $database]} {
@@ -88,25 +92,77 @@ proc is_tie {inst} {
   return [string match TIE* [[$inst getMaster] getName]]
 }
 
-# Groups, kinds and connections
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The clock gate behind a clock pin, through buffers, or NULL
+proc gate_behind {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB|CKBUF)} [[$inst getMaster] getName]]} {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Groups and the nets of their ties
 set groups {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} continue
+  dict lappend groups $group $inst
+  if {[is_tie $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict lappend tie_nets $group [$iterm getNet]
+      }
+    }
+  }
+}
+
+# Connections
+# A spare is used by a change when a signal pin other than its clock is on
+# a net that is not one of its group's tie nets, or when an output drives
+# anything beyond the kit's own loads. Used spares count as logic.
 set totals {}
+set used {}
+set used_count 0
 set logic {}
 set open_inputs 0
 set loaded_outputs 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$inst getName]
-  if {[regexp {^spare_g(\d+)_} $name -> group]} {
-    set kind [kind_of $master]
+dict for {group members} $groups {
+  set own_ties [expr {[dict exists $tie_nets $group] ? [dict get $tie_nets $group] : {}}]
+  foreach inst $members {
+    set name [$inst getName]
+    set kind [kind_of [$inst getMaster]]
     dict incr totals $kind
-    dict lappend groups $group $inst
+    set in_use 0
+    set open {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
-        # gate clock on the tree, flop clocks on the group's gate
+        # gate clock on the tree, flop clocks on a gate
         if {$pin eq "CLK"} {
           if {$net eq "NULL"} {
             fail "$name/CLK is open"
@@ -114,41 +170,76 @@ foreach inst [$block getInsts] {
           }
           continue
         }
-        set driver ""
-        if {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            if {[$other isOutputSignal] && [is_tie [$other getInst]]} {
-              set driver [$other getInst]
-            }
-          }
-        }
-        if {$driver eq ""} {
-          if {$open_inputs < 5} {
-            fail "$name/$pin is not on a tie cell"
-          }
-          incr open_inputs
+        if {[driver_of $net] eq "NULL"} {
+          lappend open $pin
+        } elseif {$net ni $own_ties} {
+          set in_use 1
         }
       } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
         foreach other [$net getITerms] {
           if {$other eq $iterm || ![$other isInputSignal]} continue
           set load [[$other getInst] getName]
-          set expected [expr {[is_tie $inst] || ($kind eq "ICGx1" && [string match spare_g${group}_dffhqnx1_* $load])}]
-          if {!$expected || ![string match spare_g${group}_* $load]} {
-            if {$loaded_outputs < 5} {
-              fail "$name/$pin drives $load"
+          if {[is_tie $inst]} {
+            if {![string match spare_g${group}_* $load]} {
+              if {$loaded_outputs < 5} {
+                fail "$name/$pin drives $load"
+              }
+              incr loaded_outputs
             }
-            incr loaded_outputs
+          } elseif {$kind ne "ICGx1" || ![string match spare_g${group}_dffhqnx1_* $load]} {
+            set in_use 1
           }
         }
         if {[llength [$net getBTerms]]} {
-          fail "$name/$pin drives a port"
-          incr loaded_outputs
+          if {[is_tie $inst]} {
+            fail "$name/$pin drives a port"
+            incr loaded_outputs
+          } else {
+            set in_use 1
+          }
         }
       }
     }
-    continue
+
+    if {!$in_use} {
+      foreach pin $open {
+        if {$open_inputs < 5} {
+          fail "$name/$pin is not on a tie cell"
+        }
+        incr open_inputs
+      }
+      continue
+    }
+
+    # Used spares
+    dict set used $group $kind [expr {[dict exists $used $group $kind] ? [dict get $used $group $kind] + 1 : 1}]
+    incr used_count
+    lappend logic [centre_of $inst]
+    foreach pin $open {
+      fail "used spare $name/$pin is open"
+    }
+    # The timer passes no edge through a gate whose enable is tied, either
+    # way, so a used flop behind one would go untimed.
+    if {$kind eq "DFFHQNx1"} {
+      set gate [gate_behind [$inst findITerm CLK]]
+      if {$gate eq "NULL"} {
+        fail "used spare flop $name is not behind a clock gate"
+        continue
+      }
+      set enable [driver_of [[$gate findITerm ENA] getNet]]
+      if {$enable eq "NULL"} {
+        fail "used spare flop $name is behind [$gate getName], whose enable is open"
+      } elseif {[is_tie [$enable getInst]]} {
+        fail "used spare flop $name is behind [$gate getName], whose enable is tied to [[$enable getInst] getName]"
+      }
+    }
   }
-  if {[string match spare_* $name] || [$master isBlock] || [$master getType] ne "CORE"} continue
+}
+
+# Everything else that is logic
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE"} continue
   if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
   lappend logic [centre_of $inst]
 }
@@ -170,8 +261,9 @@ if {[dict size $groups] != $group_count} {
   fail "[dict size $groups] spare groups, the plan gives $group_count"
 }
 
-# Complete groups and their centres
+# Complete groups and their centres, and the groups that no change uses
 set centres {}
+set untouched {}
 dict for {group members} $groups {
   set kinds {}
   set sum_x 0
@@ -191,33 +283,43 @@ dict for {group members} $groups {
     }
   }
   if {$complete} {
-    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    lappend centres $centre
+    if {![dict exists $used $group]} {
+      lappend untouched $centre
+    }
   }
+}
+
+# Distance from a point to the nearest of some centres, in dbu
+proc nearest {point centres} {
+  lassign $point x y
+  set best 1e12
+  foreach centre $centres {
+    lassign $centre cx cy
+    set best [expr {min($best, hypot($x - $cx, $y - $cy))}]
+  }
+  return $best
 }
 
 # Reach: every logic cell within the stated distance of a complete group
 set reach [expr {$reach_um * $units}]
 set farthest 0
+set farthest_untouched 0
 set outside 0
 set example ""
 foreach point $logic {
-  lassign $point x y
-  set nearest 1e12
-  foreach centre $centres {
-    lassign $centre cx cy
-    set distance [expr {hypot($x - $cx, $y - $cy)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  if {$nearest > $farthest} {
-    set farthest $nearest
-  }
-  if {$nearest > $reach} {
+  set distance [nearest $point $centres]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $reach} {
     incr outside
     if {$example eq ""} {
+      lassign $point x y
       set example [format "(%.1f, %.1f)" [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
+  }
+  if {$used_count} {
+    set farthest_untouched [expr {max($farthest_untouched, [nearest $point $untouched])}]
   }
 }
 if {![llength $logic]} {
@@ -230,7 +332,20 @@ if {$outside} {
 }
 
 # Metal revision ties and their spares
+# Each bit comes from the load of exactly one tie of its pair: the RTL's own
+# tie, or after a change the spare of the other value beside it.
+proc is_loaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]])} {
+      return 1
+    }
+  }
+  return 0
+}
 set revision_bits 0
+set revision 0
+set flipped {}
 foreach inst [$block getInsts] {
   if {![regexp {g_metal_revision\\?\[(\d+)\\?\]\.g_(low|high)\.u_tie$} [$inst getName] -> bit value]} continue
   incr revision_bits
@@ -252,21 +367,60 @@ foreach inst [$block getInsts] {
   if {$gap > $tie_um} {
     fail [format "spare of revision bit %d is %.2f um from its tie" $bit $gap]
   }
-  foreach iterm [$spare getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-      fail "spare of revision bit $bit is loaded"
+  set own [is_loaded $inst]
+  set other [is_loaded $spare]
+  if {$own && $other} {
+    fail "revision bit $bit is loaded on both its tie and its spare"
+  } elseif {!$own && !$other} {
+    fail "revision bit $bit is loaded on neither its tie nor its spare"
+  } else {
+    set source [expr {$own ? $inst : $spare}]
+    if {[string match TIEHI* [[$source getMaster] getName]]} {
+      set revision [expr {$revision | (1 << $bit)}]
+    }
+    if {$other} {
+      lappend flipped $bit
     }
   }
 }
 if {$revision_bits != 8} {
   fail "$revision_bits metal revision ties, expected 8"
 }
+if {$revision != $expected_revision} {
+  fail "the ties give metal revision $revision, expected $expected_revision"
+}
 
 if {!$failures} {
   set total_cells [tcl::mathop::+ {*}[dict values $totals]]
   puts [format "ok   %d groups of %d cells, counts by kind as the plan gives" [dict size $groups] [expr {$total_cells / max(1, [dict size $groups])}]]
-  puts [format "ok   every spare input on a tie cell, no spare output loaded"]
+  if {$used_count} {
+    puts [format "ok   %d spares in %d %s used by the change and counted as logic, %d of the kit unused" \
+      $used_count [dict size $used] [expr {[dict size $used] == 1 ? "group" : "groups"}] [expr {$total_cells - $used_count}]]
+    dict for {group kinds} $used {
+      set parts {}
+      foreach kind [dict keys $kit] {
+        if {[dict exists $kinds $kind]} {
+          lappend parts "[dict get $kinds $kind] $kind"
+        }
+      }
+      puts "ok   used by the change: spare_g$group: [join $parts {, }]"
+    }
+    puts "ok   every unused spare input on its group's tie, no unused spare output loaded"
+  } else {
+    puts "ok   every spare input on a tie cell, no spare output loaded"
+  }
   puts [format "ok   %d logic cells, the farthest %.1f um from a complete group, limit %s um" [llength $logic] $farthest_um $reach_um]
+  if {$used_count} {
+    puts [format "ok   %d groups untouched by the change, the farthest logic cell %.1f um from one" \
+      [llength $untouched] [expr {$farthest_untouched / $units}]]
+  }
   puts "ok   8 metal revision ties in place, each with a spare of the other value within $tie_um um"
+  if {[llength $flipped] == 1} {
+    puts "ok   metal revision $revision, bit $flipped on its spare tie"
+  } elseif {[llength $flipped]} {
+    puts "ok   metal revision $revision, bits [join $flipped {, }] on their spare ties"
+  } else {
+    puts "ok   metal revision $revision, every bit on its own tie"
+  }
 }
 finish

@@ -1,11 +1,15 @@
 # Own checks on the final database and the RTL, each with a damaged input that it must fail
 
-CHECKS ?= $(RUN)/checks
+CHECKS ?= $(FINAL_RESULTS)/checks
 CHECK_TIMEOUT ?= 3600
 FINAL_DB = $(FINAL)/final.odb
 SCAN_DB = $(RUN)/4_scan.odb
 CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) $(OPENROAD)
 CHECK_SIM = CPE_CHECK_TIMEOUT=$(CHECK_TIMEOUT)
+
+# Metal revision that the ties must give: 0 on the base, 1 after the first change
+METAL_REVISION ?= 0
+SPARE_CHECK = CPE_METAL_REVISION=$(METAL_REVISION) $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
   check-gating check-gating-bad check-vt check-vt-bad check-util check-util-bad check-final check-routed-bad \
@@ -42,61 +46,62 @@ define damage
 endef
 
 # Scan shift through every chain
-check-scan-shift: finish
+check-scan-shift: $(FINAL_TARGET)
 	$(call own_check,check_scan_shift,$(CHECK_SIM) CPE_CHECK_DB=$(FINAL_DB) CPE_CHECK_WORK=$(CHECKS)/scan_shift scripts/check_scan_shift.sh)
 
-check-scan-shift-bad: finish
+check-scan-shift-bad: $(FINAL_TARGET)
 	$(call damage,scan,$(FINAL_DB))
 	$(call own_check_bad,check_scan_shift,$(CHECK_SIM) CPE_CHECK_DB=$(CHECKS)/bad/scan.odb CPE_CHECK_WORK=$(CHECKS)/scan_shift_bad scripts/check_scan_shift.sh,^FAIL scan_out\[2\])
 
 # No unknown control output after reset
-check-reset-x: finish
+check-reset-x: $(FINAL_TARGET)
 	$(call own_check,check_reset_x,$(CHECK_SIM) CPE_CHECK_DB=$(FINAL_DB) CPE_CHECK_WORK=$(CHECKS)/reset_x scripts/check_reset_x.sh)
 
-check-reset-x-bad: finish
+check-reset-x-bad: $(FINAL_TARGET)
 	$(call damage,reset,$(FINAL_DB))
 	$(call own_check_bad,check_reset_x,$(CHECK_SIM) CPE_CHECK_DB=$(CHECKS)/bad/reset.odb CPE_CHECK_WORK=$(CHECKS)/reset_x_bad scripts/check_reset_x.sh,^FAIL m_axis_tvalid unknown)
 
 # Clock-gated flop share
-check-gating: finish
+check-gating: $(FINAL_TARGET)
 	$(call own_check,check_gating,CPE_CHECK_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/check_gating.tcl)
 
-check-gating-bad: finish
+check-gating-bad: $(FINAL_TARGET)
 	$(call damage,gating,$(FINAL_DB))
 	$(call own_check_bad,check_gating,CPE_CHECK_DB=$(CHECKS)/bad/gating.odb $(CHECK_OPENROAD) scripts/check_gating.tcl,^FAIL [0-9]+ of [0-9]+ flops)
 
 # SLVT share
-check-vt: finish
+check-vt: $(FINAL_TARGET)
 	$(call own_check,check_vt,CPE_CHECK_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/check_vt.tcl)
 
-check-vt-bad: finish
+check-vt-bad: $(FINAL_TARGET)
 	$(call damage,vt,$(FINAL_DB))
 	$(call own_check_bad,check_vt,CPE_CHECK_DB=$(CHECKS)/bad/vt.odb $(CHECK_OPENROAD) scripts/check_vt.tcl,^FAIL SLVT)
 
 # Starting utilization and outline, final utilization
-check-util: finish
+check-util: $(FINAL_TARGET)
 	$(call own_check,check_util,CPE_SCAN_DB=$(SCAN_DB) CPE_CHECK_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/check_util.tcl)
 
-check-util-bad: finish
+check-util-bad: $(FINAL_TARGET)
 	$(call damage,die,$(SCAN_DB))
 	$(call own_check_bad,check_util,CPE_SCAN_DB=$(CHECKS)/bad/die.odb CPE_CHECK_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/check_util.tcl,^FAIL outline)
 
 # Floorplan and scan targets on the routed design
-check-final: finish
+check-final: $(FINAL_TARGET)
 	$(call own_check,check_floorplan,CPE_CHECK_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
 
 # Reserved M7 tracks with a wire on one of them
-check-routed-bad: finish
+check-routed-bad: $(FINAL_TARGET)
 	$(call damage,m7,$(FINAL_DB))
 	$(call own_check_bad,check_m7_tracks,CPE_CHECK_DB=$(CHECKS)/bad/m7.odb $(CHECK_OPENROAD) scripts/check_m7_tracks.tcl,^FAIL reserved M7 tracks carry 1 signal)
 
-# Spare cells against the plan's kit
-check-spares: finish
-	$(call own_check,check_spares,CPE_CHECK_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl)
+# Spare cells against the plan's kit, with the spares that a change uses
+# named apart
+check-spares: $(FINAL_TARGET)
+	$(call own_check,check_spares,CPE_CHECK_DB=$(FINAL_DB) $(SPARE_CHECK))
 
-check-spares-bad: finish
+check-spares-bad: $(FINAL_TARGET)
 	$(call damage,spares,$(FINAL_DB))
-	$(call own_check_bad,check_spares,CPE_CHECK_DB=$(CHECKS)/bad/spares.odb $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL spare_g00_nand2x1_0/A is not on a tie cell)
+	$(call own_check_bad,check_spares,CPE_CHECK_DB=$(CHECKS)/bad/spares.odb $(SPARE_CHECK),^FAIL spare_g[0-9]+_nand2x1_[0-9]+/A is not on a tie cell)
 	@grep -qE '^FAIL [0-9]+ spare groups, the plan gives' $(CHECKS)/check_spares_bad.log || { \
 	  echo "check_spares did not see the removed group, see $(CHECKS)/check_spares_bad.log" >&2; exit 1; }
 

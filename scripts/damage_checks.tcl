@@ -10,7 +10,8 @@
 #   vt      every third logic cell becomes its SLVT twin
 #   die     the die grows 5% wider
 #   m7      a signal wire runs on the first reserved M7 track
-#   spares  one spare NAND2 input is left open and the last group is removed
+#   spares  an input of the first unused spare NAND2 is left open and the
+#           last group is removed
 
 set damage $::env(CPE_DAMAGE)
 read_db $::env(CPE_DAMAGE_FROM)
@@ -194,9 +195,27 @@ switch $damage {
   }
 
   spares {
-    set nand [$block findInst spare_g00_nand2x1_0]
+    # A change may have used the first NAND2 already, so the damage takes
+    # the first whose inputs are all still on ties.
+    set nand "NULL"
+    foreach name [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+      if {![string match spare_g*_nand2x1_* $name]} continue
+      set candidate [$block findInst $name]
+      set tied 1
+      foreach pin {A B} {
+        set net [[$candidate findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          set tied 0
+        }
+      }
+      if {$tied} {
+        set nand $candidate
+        break
+      }
+    }
     if {$nand eq "NULL"} {
-      error "no spare_g00_nand2x1_0 to damage"
+      error "no unused spare NAND2 to damage"
     }
     foreach net [$block getNets] {
       if {[string match spare_* [$net getName]]} {
@@ -219,7 +238,7 @@ switch $damage {
         incr removed
       }
     }
-    puts "damage: spare_g00_nand2x1_0/A open, group $last removed ($removed cells)"
+    puts "damage: [$nand getName]/A open, group $last removed ($removed cells)"
   }
 
   default {

@@ -1,13 +1,25 @@
 #!/usr/bin/env bash
-# Runs the own checks on the final database and each one's damaged input.
+# Runs the own checks on a final database and each one's damaged input.
 # A check that misses counts as open only where signoff/pending lists its
 # key (a key without a colon); a damaged input that passes always fails.
 #
 #   scripts/own_checks.sh [make variables...]
+#
+# The make variables name the database: the base's by default, or a metal
+# change's with FINAL (its folder), FINAL_TARGET (a target that checks for
+# its files without rebuilding anything) and METAL_REVISION.
 set -u
 
 pending=signoff/pending
 status=0
+
+final=build/cardigan_cpe/final
+for argument in "$@"; do
+  case $argument in
+    FINAL=*) final=${argument#FINAL=} ;;
+  esac
+done
+echo "own checks on $final/final.odb"
 
 checks=(
   scan_shift:check-scan-shift

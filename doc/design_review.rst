@@ -293,6 +293,59 @@ faults in ordinary operation of the flow.
      - The trial on the closure and release databases: 0 router violations,
        0 new checker markers, frozen layers unchanged (``runs/eco_trial.rst``).
 
+Release 1.2.1
+-------------
+
+The plan of release 1.2.1 (the drop rule of the command queue, ``DROPS`` and
+metal revision 1 on placed spares) was read for faults in ordinary operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R121-1
+     - The rule of five per block leaves the hang in place, since the
+       packets of the block ahead wait for the next block's beats. Two
+       back-to-back blocks with five readbacks in the first and one in the
+       second stop the input on release 1.2, and would under a per-block
+       count too.
+     - high
+     - A window of two blocks: a clear or readback inside a block is
+       dropped once five were kept since the first beat of the block before
+       it. The first block after reset counts from its own first beat.
+     - The ``drops`` case in the ``ties`` run at full input rate: five and
+       one, three and three and seven in one block stop release 1.2 at the
+       watchdog and pass on the patched RTL with ``DROPS`` read back; a
+       per-block count fails the same run (``runs/eco_drops.rst``).
+   * - R121-2
+     - The spare flops have no reset pin, and a gate opened only when a
+       count moves never loads the reset, so from an all-ones start the
+       window reads full and ``DROPS`` 15, and the first packet of the first
+       block is dropped.
+     - medium
+     - Reset reaches every used spare flop through its D input and opens
+       its group's gate.
+     - gatesim from three random starts and from all ones on the changed
+       netlist, with a ``DROPS`` readback as the first packet after reset
+       and readbacks inside the first block.
+   * - R121-3
+     - The trial's method reroutes a changed net whole, so a tapped net
+       whose base route uses M4 or higher changes those masks too, and the
+       rerouted net's existing paths change delay. A top layer chosen from
+       the new nets alone undercounts masks and timing.
+     - medium
+     - The changed nets are listed with their base layers before taps are
+       chosen, taps that run above M4 are avoided, removed layers count as
+       changed, and every path through a changed net is timed.
+     - The splice step's list of changed layers against the plan, ``frozen``
+       with the other layers held, and the slack through every changed net
+       at SS, TT and FF in both modes (``runs/eco_drops.rst``).
+
 Decisions
 ---------
 

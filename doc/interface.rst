@@ -107,12 +107,34 @@ first beat was accepted before the packet, and *behind* it otherwise.
 
 Clear and readback packets wait in a command queue until the blocks ahead of
 them are done, and a packet that arrives inside a block waits at least until
-that block ends. The queue and the sequencer's command register hold five such
-packets. The host must therefore send at most five clear and readback packets
-between the first and the last beat of one block. A sixth waits at the head of
-the input buffer in front of the block's remaining beats, so the block can
-never end and the input stops until the next reset. Settings and reselect
-packets are not limited.
+that block ends. While a block is being received, the transform steps only on
+its beats, so the last bins of the block ahead leave only as the beats of the
+next block come in. A packet inside a block can therefore wait for the beats
+of the block behind it. The queue and the sequencer's command register hold
+five such packets, so the host must send at most five clear and readback
+packets from the first beat of one block to the last beat of the next.
+Settings and reselect packets are not limited.
+
+The two metal revisions differ when the host breaks this rule.
+
+* Metal revision 0 (release 1.2). A sixth packet waits at the head of the
+  input buffer in front of the remaining beats of a block, so that block can
+  never end and the input stops until the next reset. The rule that release
+  1.2 stated, five per block, did not prevent this. With two blocks back to
+  back, five readbacks inside the first and one inside the second stop the
+  input, and so do three and three.
+* Metal revision 1 (release 1.2.1). A clear or readback packet that reaches
+  the head of the input while a block is being received (after its first
+  estimate beat and before the beat that ends it) is dropped when five clear
+  and readback packets have already been kept since the first beat of the
+  block before it. A dropped packet leaves the input buffer, acts on nothing
+  and sends no reply, and ``DROPS`` counts it. Packets between blocks are
+  counted but never dropped, because the transform then flushes the block
+  ahead. Discarded blocks count like well-formed ones, and after reset the
+  count starts at zero. The first block after reset has no block before it,
+  so its window starts at its own first beat, and the packets ahead of it,
+  which wait for no block, are not counted. A drop therefore depends only on the order of the
+  input, never on how fast the queue drains.
 
 After reset the settings are step 0x0800, threshold 0x0CCD (0.05) and floor
 0x000400, and every (user, port) has a reselect pending.
@@ -133,12 +155,15 @@ Address  Register         Contents
 0x4      ``BLOCKS``       well-formed blocks accepted since reset, 32 bits, wrapping
 0x5      ``DISCARDS``     blocks discarded since reset, 32 bits, wrapping
 0x6      ``REVISION``     release and metal revision, 24 bits
-0x7-0xF  reserved         zero
+0x7      ``DROPS``        packets dropped since reset, 4 bits, saturating at 15
+                          (zero in metal revision 0)
+0x8-0xF  reserved         zero
 =======  ===============  ====================================================
 
 ``BLOCKS`` and ``DISCARDS`` count blocks that ended ahead of the readback.
 A block in progress when the packet arrives counts only after it ends, so
-its count shows in a later readback.
+its count shows in a later readback. ``DROPS`` counts every packet dropped
+ahead of the readback in input order.
 
 ``REVISION`` holds these fields.
 
@@ -148,10 +173,11 @@ Bits   Field           Contents
 35:24  unused          zero
 23:16  major           1 for release 1.2
 15:8   minor           2 for release 1.2
-7:0    metal revision  0 as taped out, changed only by a metal-only change
+7:0    metal revision  0 in release 1.2, 1 in release 1.2.1
 =====  ==============  ========================================================
 
-Release 1.2 therefore reads ``0x0_0001_0200``. Major and minor are the
+Release 1.2 therefore reads ``0x0_0001_0200`` and release 1.2.1 reads
+``0x0_0001_0201``. Major and minor are the
 release number, fixed in the RTL. A metal-only change leaves them as they are
 and flips metal revision bits instead. Each of these bits comes from a tie
 cell of its own, with a spare tie cell of the other value placed beside it,

@@ -242,8 +242,31 @@ transform, a block still in progress included. ``BLOCKS`` and ``DISCARDS`` chang
 consumes the reselect mark of its (user, port) at its first beat, and a
 discarded block returns the mark at its end, ORed with any mark set since.
 
+Metal revision 1 (release 1.2.1) drops a clear or readback packet that would
+stop the input. Such a packet waits for every block ahead of it, and while a
+block is being received the transform steps only on that block's beats, so a
+packet inside a block can wait for the beats of the block behind it. With
+the queue and the sequencer's command register full, the next packet would
+wait at the head of the skid buffer in front of those beats for good. The
+ingress therefore keeps two counts of the clear and readback packets that it
+has kept: those since the first beat of the latest block, and those since
+the first beat of the block before it (the window). At each block's first
+beat, discarded blocks included, the window takes the first count and the
+first count restarts at zero. A clear or readback packet that reaches the
+head while a block is being received (a nonzero beat count) is dropped when
+the window holds five or more. It is popped without waiting for room in the
+queue, acts on nothing, sends no reply and adds one to ``DROPS``, which
+saturates at 15. Packets between blocks are counted but never dropped,
+since the transform then flushes the block ahead. The first block after
+reset has no block before it, so its window starts at its own first beat
+and the packets ahead of it, which wait for no block, are not counted. A
+drop thus follows from the input order alone, and the model gives it
+bit-exact. Metal revision 0 (release 1.2) has no counts and stops the input
+instead.
+
 During a stall the parser, the transform and the selector hold. The skid
 buffer's input side, ``s_axis_tready`` and the command queue keep running.
+The drop waits for the stall like every configuration packet.
 
 Without a stall the front end has these latencies.
 
@@ -551,7 +574,11 @@ Egress FIFO
 Command queue
     The queue's four entries and the sequencer's command register let five
     commands wait for the blocks ahead of them. A sixth waits at the head of
-    the skid buffer and holds up the input until a command issues.
+    the skid buffer and holds up the input until a command issues. Since
+    a packet inside a block can wait for the next block's beats, five
+    clear and readback packets from the first beat of one block to the last
+    beat of the next is the most the host may send, and metal revision 1
+    drops the packet that would go beyond it.
 
 Weights
     Q2.14 covers [-2, 2) in steps of 2^-14. A predictor of a tap that only

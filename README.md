@@ -82,8 +82,6 @@ What changed since 1.1:
 
 ## Release 1.1
 
-## Release 1.1
-
 Release 1.1 is commit `9db0107`. It is the block's first power recovery:
 each SRAM clock pin now has a clock gate of its own, opened only in the
 cycles in which that macro port is read or written (specification, section

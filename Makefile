@@ -86,7 +86,7 @@ check: place
 
 # The same check on a copy with a turned bank, a moved pin and a broken
 # chain must fail on exactly those.
-BAD := build/flow/bad
+BAD = $(CHECKS)/floorplan_bad
 check-bad: place
 	@mkdir -p $(BAD)
 	@CPE_CHECK_DB=$(abspath $(BAD))/placed.odb $(OPENROAD) scripts/damage_floorplan.tcl > $(BAD)/damage.log 2>&1
@@ -134,15 +134,38 @@ include eco/eco.mk
 -include flow/docs.mk
 
 # Sign-off: every result rebuilt from this checkout, the sign-off command in
-# both modes at every corner, then the own checks and their damaged inputs.
-# The sign-off command exits 0 when all that fails is on the pending list.
+# both modes at every corner, then the own checks and their damaged inputs,
+# on the base and on the metal change of release 1.2.1 with its own
+# configuration. The databases are built first, one after the other, and the
+# two sign-offs with their own checks then run side by side. The sign-off
+# command exits 0 when all that fails is on the pending list.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures, each configuration its own rows.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: gds views generated routed-picture
+DROPS_FINAL := build/eco_drops
+DROPS_CHECKS := RUN=$(RUN) FINAL=$(DROPS_FINAL) FINAL_TARGET=eco-ready METAL_REVISION=1
+.PHONY: signoff signoff-base signoff-drops
+signoff:
+	@$(MAKE) --no-print-directory gds views generated routed-picture
+	@$(MAKE) --no-print-directory eco-gds eco-picture eco-design eco-synth $(DROPS)
+	@$(MAKE) --no-print-directory -j 2 signoff-base signoff-drops
+
+signoff-base:
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D run=$(RUN) -D final=$(FINAL) $(SIGNOFF_FLAGS) || status=$$?; \
-	  scripts/own_checks.sh RUN=$(RUN) FINAL=$(FINAL) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D run=$(RUN) -D final=$(FINAL) $(SIGNOFF_FLAGS) \
+	    > $(RUN)/logs/signoff_base.log 2>&1 || status=1; \
+	  tail -n 40 $(RUN)/logs/signoff_base.log; \
+	  scripts/own_checks.sh RUN=$(RUN) FINAL=$(FINAL) > $(RUN)/logs/own_checks_base.log 2>&1 || status=1; \
+	  grep '^own' $(RUN)/logs/own_checks_base.log; \
+	  exit $$status
+
+signoff-drops:
+	@status=0; \
+	  $(MAKE) --no-print-directory eco-signoff $(DROPS) ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	    > $(RUN)/logs/signoff_drops.log 2>&1 || status=1; \
+	  tail -n 40 $(RUN)/logs/signoff_drops.log; \
+	  { $(MAKE) --no-print-directory views $(DROPS_CHECKS) && scripts/own_checks.sh $(DROPS_CHECKS); } \
+	    > $(RUN)/logs/own_checks_drops.log 2>&1 || status=1; \
+	  grep -E '^(own|views|timing_model)' $(RUN)/logs/own_checks_drops.log; \
 	  exit $$status

@@ -210,3 +210,13 @@ the tables. Gate simulation, equiv, structure, crossings, the power and IR
 groups, coverage and mutants, and the own checks were not run on the
 changed database. The DRC deck, as in every run, checked a sample of the
 windows.
+
+Later releases
+--------------
+
+Release 1.2.1 generalized the script into ``eco/metal_change.tcl``, which
+reads the change from an edit file. The trial's change is
+``eco/metal_revision_1_edits.tcl`` (``make eco-trial``), and on the release
+1.2 database the generic script wrote the same routed DEF, final DEF and
+netlist as ``eco/metal_revision.tcl`` did, byte for byte. The trial's script
+was then removed; it stands in commit ``ab7d789``.

@@ -6,6 +6,7 @@ design = "$eco/design.json"
 [vars]
 eco = "build/eco"
 base = "build/cardigan_cpe/final"
+run = "build/flow/run"
 
 [files]
 synth = "$eco/synth/1_synth.v"

@@ -98,10 +98,11 @@ check-bad: place
 	@grep '^FAIL' $(BAD)/check.log
 	@echo "check-bad: the damaged floorplan fails as it should"
 
-# CI: the RTL groups of sign-off (bench, coverage, mutants) and the macro
-# clock check with its damaged RTL, on their pinned threads beside the flow
-# to detailed placement, the early sign-off on the placed database and the
-# floorplan check with its damaged copy.
+# CI: the RTL groups of sign-off (bench, coverage, mutants), the bench on
+# release 1.2.1's patched copy, and the macro clock check with its damaged
+# RTL, on their pinned threads beside the flow to detailed placement, the
+# early sign-off on the placed database and the floorplan check with its
+# damaged copy.
 TEST_RTL ?= build/test/rtl
 .PHONY: test-rtl test-flow
 test:
@@ -110,6 +111,9 @@ test:
 test-rtl:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(TEST_RTL)
 	$(MAKE) --no-print-directory check-macro-clocks check-macro-clocks-bad CHECKS=build/test/checks
+	$(MAKE) --no-print-directory eco-design ECO=build/test/eco_drops ECO_PATCH=eco/drops.patch
+	signoff run signoff/cardigan_cpe_drops.toml -j $(NUM_CORES) -D eco=build/test/eco_drops --only design,bench \
+	  --out build/test/rtl_drops
 
 test-flow:
 	$(MAKE) --no-print-directory early

@@ -788,15 +788,26 @@ ahead of the median register, as the design's own gates do. A fix opens
 the gate by moving its enable from the tie to the new logic. The spare
 flops are plain ``DFFHQNx1`` on no scan chain and not on ``scan_en``.
 
-The project's own checks count spares as follows. The floorplan check
-requires every spare flop to be off the chains, the gating check counts
-spare flops apart from the design's flops (each must sit behind a spare
-gate), and the skew check leaves out the spare gates, which are no sinks
-like the design's own gates, and the spare flops, which carry no clock. The spare check
-(``scripts/check_spares.tcl``) holds the final database to this section:
-the count by kind and of groups, every input on a tie, no output loaded,
-every logic cell within the distance above of a complete group, and the
-revision ties below.
+The project's own checks count spares as follows. A spare is used once a
+signal pin other than its clock is on a net that is not its group's tie
+net, and used spares count as logic. The floorplan check requires every
+spare flop to be off the chains and states how many of them a change uses.
+The gating check counts used spare flops with the design's flops (each must
+sit behind a gate whose enable is on logic) and the unused ones apart. The
+skew check leaves out the spare gates, which are no sinks like the design's
+own gates, and only those spare flops whose gate is still tied closed,
+since they carry no clock; a used spare flop is a sink like any other. The
+spare check (``scripts/check_spares.tcl``) holds the final database to this
+section: the count by kind and of groups, used and unused together, every
+unused input on a tie and no unused output loaded, every used input driven
+and every used flop behind an opened gate, every logic cell within the
+distance above of a complete group, and the revision ties below, whose
+value must equal the metal revision that the database is meant to carry.
+
+Release 1.2.1, the first metal change, used groups ``spare_g24`` and
+``spare_g25`` beside the ingress: 11 flops, both clock gates, 41 gates, and
+the spare tie of revision bit 0 (``runs/eco_drops.rst``). The other 46
+groups are untouched.
 
 Each bit of the ``REVISION`` register's metal revision comes from a kit
 tie cell instantiated in the RTL (``TIELOx1`` for the 0 bits of release

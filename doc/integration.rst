@@ -293,6 +293,45 @@ lists each group's place and the revision ties, generated from the release
 For a later fix, ``[frozen]`` can name the spares by the prefix
 ``spare_``.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is metal revision 1 of the same base (``runs/eco_drops.rst``).
+For the SoC it changes the following.
+
+* Software. A clear or readback packet that reaches the head of the input
+  while a block is being received is dropped once five clear and readback
+  packets were kept since the first beat of the block before it, and
+  ``DROPS`` (``READ_REG`` 0x7) counts it, up to 15. The host rule is at most
+  five clear and readback packets from the first beat of one block to the
+  last beat of the next. The rule that release 1.2 stated, five per block,
+  did not prevent the hang: two back-to-back blocks with five readbacks in
+  the first and one in the second stop release 1.2's input until reset.
+  Software can tell the revisions apart by ``REVISION``, ``0x0_0001_0200``
+  for metal revision 0 and ``0x0_0001_0201`` for metal revision 1, and
+  should read ``DROPS`` after a burst of readbacks.
+* Masks. M1, M2, M3, M4, V1, V2 and V3 change; every other layer, the
+  placement, the pins and the outline are those of release 1.2.
+* Views. The LEF abstract and the pin table are those of release 1.2, byte
+  for byte. The netlists, the SPEF and the GDS change. The port budgets
+  are the same, but each mode's SDC now refers them to
+  ``g_lane[1].u_lane/g_set[1].g_weight[0].weight[6]``'s clock pin in place
+  of ``weight[8]``'s, the register nearest the mean arrival once the 11 new
+  flops count among the sinks. The Liberty models move by less than 2 ps:
+
+  ======  ==================  ==================  ================  ================
+  Corner  Clock to output     Clock to output     Setup up to       Hold up to
+          1.2 (ps)            1.2.1 (ps)          1.2, 1.2.1 (ps)   1.2, 1.2.1 (ps)
+  ======  ==================  ==================  ================  ================
+  SS      519.5 to 702.9      520.4 to 703.8      100.1, 101.9      270.0, 270.8
+  TT      377.6 to 508.7      378.3 to 509.4      38.8, 40.0        207.4, 208.1
+  FF      295.8 to 397.7      296.4 to 398.3      8.3, 9.1          168.1, 167.7
+  ======  ==================  ==================  ================  ================
+
+  The clock pin's load in the models rises from 13.12 to 13.14 fF.
+* Test. The change adds 11 non-scan flops (spares ``spare_g24`` and
+  ``spare_g25``); the scan chains are those of release 1.2.
+
 Hand-off views
 --------------
 
@@ -446,6 +485,6 @@ What was not checked
   for the top level's own OCV and for hold inside a larger flat timing run.
 * The decap figure is an estimate from typical views and the abstract SRAM
   views, with no dynamic analysis of the droop.
-* No spare has been used in a real fix. The trial metal change
-  (``runs/eco_trial.rst``) moved one revision bit and was signed off on eight
-  groups only.
+* Release 1.2.1 used two of the 48 spare groups and the spare tie of
+  revision bit 0; 46 groups are untouched, and every logic cell still lies
+  within 29.0 um of one.

@@ -195,3 +195,36 @@ something has a record beside this table.
      - 142,306
      - 43,025
      - release_1.2.rst, eco_trial.rst
+   * - router checker on the release 1.2 final database
+     - ``ab7d789``
+     - checker only, 6 x 5 tiles
+     - 
+     - 
+     - 
+     - 
+     - 499 checker markers, all artefacts
+     - 142,306
+     - 43,025
+     - base_markers.rst
+   * - release 1.2.1 change on the release 1.2 run's database, development
+     - ``824b65a``
+     - metal change, SIGNOFF PASS but for record
+     - +4.9 (+80.0 through the changed nets, flow)
+     - 0
+     - +4.8 (FF, sign-off); +29.1 through the changed nets (flow)
+     - 0
+     - 0 (router, 0 new checker markers, sign-off)
+     - 142,306 (55 spares used)
+     - 43,025
+     - eco_drops.rst
+   * - release 1.2.1, base and change from one checkout
+     - ``824b65a`` (release ``a2c6c1a``)
+     - base GDS and views; metal change, views; SIGNOFF PASS on both, own checks on both
+     - +4.9 on both
+     - 0
+     - +4.9 base, +4.8 change (FF, sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 142,306 (55 spares used in the change)
+     - 43,025
+     - release_1.2.1.rst, eco_drops.rst

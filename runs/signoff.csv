@@ -14,3 +14,18 @@ cardigan_cpe,setup_slack_ns,0.004938
 cardigan_cpe,synth_cells,121949
 cardigan_cpe,timed_endpoints,75167
 cardigan_cpe,wire_length_um,647313
+cardigan_cpe_drops,bench_cycles_per_update,24
+cardigan_cpe_drops,bench_steady_from_ns,6632
+cardigan_cpe_drops,bench_steady_to_ns,43472
+cardigan_cpe_drops,cell_area_um2,19098
+cardigan_cpe_drops,core_area_um2,43025.1
+cardigan_cpe_drops,die_area_um2,44862.4
+cardigan_cpe_drops,excepted_endpoints,0
+cardigan_cpe_drops,exceptions,1
+cardigan_cpe_drops,hold_slack_ns,0.004789
+cardigan_cpe_drops,period_ns,1
+cardigan_cpe_drops,power_mw,49.7887
+cardigan_cpe_drops,setup_slack_ns,0.004938
+cardigan_cpe_drops,synth_cells,121553
+cardigan_cpe_drops,timed_endpoints,75193
+cardigan_cpe_drops,wire_length_um,647652

@@ -18,6 +18,72 @@ south edges, the delay-line macro on the west edge, and the dark vertical
 stripes are the M7 supply straps of the free bands between the bands
 reserved for the SoC.
 
+## Release 1.2.1
+
+Release 1.2.1 is commit `a2c6c1a`, with the sign-off run made at `824b65a`,
+which differs from it only in CI's test target (`runs/release_1.2.1.rst`);
+documents and records follow. It is
+metal revision 1, the block's first metal-only change, made on the release
+1.2 database: base layers, placement, outline, pins, throughput and limits
+stay as they are (`runs/eco_drops.rst`).
+
+- The fix: release 1.2 stops its input until the next reset when a clear or
+  readback packet waits at the head of the input in front of beats that the
+  block ahead needs, which the rule of five packets per block did not
+  prevent. Metal revision 1 drops a clear or readback packet that reaches
+  the head while a block is being received once five were kept since the
+  first beat of the block before it. A dropped packet acts on nothing and
+  sends no reply (interface, section Configuration packets).
+- `READ_REG` address 0x7 is `DROPS`, the packets dropped since reset,
+  saturating at 15. `REVISION` reads `0x0_0001_0201`.
+- The change is a patch in `eco/` to copies of the RTL, model, vectors and
+  bench, and gate edits on two spare groups beside the ingress (11 flops,
+  2 clock gates, 41 gates) and the spare tie of revision bit 0. No cell was
+  added, moved, resized or removed. 18 existing nets and 52 new ones were
+  routed again with every other wire held.
+- Masks: M1, M2, M3, M4, V1, V2 and V3 change. Every other layer is held
+  by the `[frozen]` table of `signoff/cardigan_cpe_drops.toml` and unchanged.
+
+`make signoff SIGNOFF_FLAGS=--record` rebuilds the 1.2 base and the change
+from the checkout and signs off both, each with its own configuration, and
+runs the own checks and views on both databases:
+
+    SIGNOFF PASS cardigan_cpe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS cardigan_cpe_drops: 30 passed; not applicable: antenna, levels, faults, record
+
+and every own check passing on both databases, each also seen to fail on
+its damaged input. With nothing open, `signoff run --release` then ran on
+that run's databases, for each configuration:
+
+    SIGNOFF PASS cardigan_cpe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS cardigan_cpe_drops: 31 passed; not applicable: antenna, levels, faults
+
+Their `lock` groups found the locked limits unchanged and their `record`
+groups all 17 figures of each configuration's rows in `runs/signoff.csv`
+within their bars.
+
+<img src="doc/changed_nets_zoom.png" alt="Changed nets of release 1.2.1" width="560">
+
+The picture shows the change over the routed block (`make eco-picture`,
+`eco/changed_picture.py`): the 70 changed nets in red over M2 to M7 in
+grey, and the spare cells on them in blue, the two groups `spare_g24`
+(left) and `spare_g25`, 5 um around the change; `doc/changed_nets.png`
+shows the whole block.
+
+The base that make rebuilds equals release 1.2's: its `final.odb`,
+`final.def` and `final.v` are byte for byte those of the release 1.2 run,
+and its GDS is record for record, dates aside (`scripts/gds_digest.py`).
+
+| Figure | Release 1.2 | Release 1.2.1 |
+|---|---|---|
+| Power at TT on the workload (limit 52.0 mW, estimate) | 49.79 mW | 49.79 mW |
+| Setup at SS, func | +4.9 ps | +4.9 ps |
+| Hold at SS, TT, FF | +10.9, +9.1, +4.9 ps | +10.1, +9.3, +4.8 ps |
+| Worst slack through a changed net, setup at SS, hold at FF (flow) | | +80.0 ps, +29.1 ps |
+| Skew at SS, own check (limit 80 ps) | 62.9 ps | 70.0 ps (the used spare flops latest) |
+| IR drop VDD, VSS (limit 2.5%, estimate) | 0.98%, 0.81% | 0.98%, 0.81% |
+| Registers proved against the RTL | 14,670 | 14,681 |
+
 ## Release 1.2
 
 Release 1.2 is commit `ab7d789` (flow inputs of `08ba9af`; documents and records follow). It is
@@ -134,43 +200,47 @@ Release 1.0 is commit `f1b40b5` (`runs/release_1.0.rst`): SIGNOFF PASS with
 
 To rebuild a release, check out its commit in a clean clone beside the
 locked limits, make `build/` an empty folder and run `make signoff`:
-`f1b40b5` for release 1.0, `9db0107` for release 1.1 and `ab7d789` for
-release 1.2. Each release's figures repeat at the thread counts of its
-Makefile. The ECO stage's detailed route takes about 24 GB, so no second
+`f1b40b5` for release 1.0, `9db0107` for release 1.1, `ab7d789` for
+release 1.2 and `a2c6c1a` for release 1.2.1, which rebuilds the 1.2 base
+and then the metal change on it (`build/eco_drops/`). Each release's
+figures repeat at the thread counts of its Makefile. The ECO stage's detailed route takes about 24 GB, so no second
 route should run beside it on a 48 GB machine.
 
 The hand-off views are rebuilt with `make views` (part of `make signoff`)
-into `build/cardigan_cpe/final/views/`: GDS, abstract LEF, gate netlists with
+into `build/cardigan_cpe/final/views/`, and those of release 1.2.1 into
+`build/eco_drops/views/`: GDS, abstract LEF, gate netlists with
 and without supplies, SPEF, Liberty timing models at SS, TT and FF, and the
 SDC of each mode. No view is committed. `doc/integration.rst` describes them
 for the SoC.
 
 ## Targets
 
-Every figure is from the release 1.2 run (flow inputs of `08ba9af`), on the
-final database after the ECO, unless the row says otherwise.
+Every figure is from the release 1.2.1 run (`runs/release_1.2.1.rst`), on
+the changed database of metal revision 1 and its patched RTL, unless the
+row says otherwise. The base of that run is release 1.2's database, byte
+for byte, and gave release 1.2's figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs on the RTL (`REVISION` read back bit-exact in three), 24 of 24 gate runs on the synthesized and final netlists | `signoff` bench, gatesim |
+| Function | bit-exact against the model | 12 of 12 bench runs on the patched RTL (`REVISION` and `DROPS` read back bit-exact, 21 packets dropped in the `drops` case, which stops release 1.2 at the watchdog), 24 of 24 gate runs on the synthesized and final netlists from three random starts and from all ones | `signoff` bench, gatesim |
 | Throughput at 4 lanes | 24 cycles per update | 24.0 | `signoff` bench, `bench_cycles_per_update` |
-| Coverage | 90% of lines and branches | 100% of lines (982), 98.97% of branches (288 of 291) | `signoff` coverage |
-| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%, two more proved equivalent), 17 of 20 (85%); survivors in `tb/README.rst` | `signoff` mutants |
-| RTL against final netlist | every register's next state equal | 14,670 of 14,670 registers, 83 outputs and 706 macro inputs proved equal | `signoff` rtl |
-| Setup at SS, 1.0 GHz | slack at least 0 | +4.9 ps in func, +543 ps in shift (flow: +4.9 ps) | `signoff` slack |
-| Hold at SS, TT, FF | slack at least 0 | SS +10.9 ps, TT +9.1 ps, FF +4.9 ps, in both modes (flow: SS +15.2, FF +6.4) | `signoff` slack |
+| Coverage | 90% of lines and branches | 100% of lines, 99.00% of branches | `signoff` coverage |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%, two more proved equivalent), 17 of 20 (85%); the draw of the patched RTL has two mutants in the new logic, both caught, and the same seven survivors as release 1.2 (`tb/README.rst`) | `signoff` mutants |
+| RTL against final netlist | every register's next state equal | 14,681 of 14,681 registers, 83 outputs and 706 macro inputs proved equal to the patched RTL | `signoff` rtl |
+| Setup at SS, 1.0 GHz | slack at least 0 | +4.9 ps in func, +543 ps in shift; through the changed nets +80.0 ps (flow) | `signoff` slack, `eco/timing.tcl` |
+| Hold at SS, TT, FF | slack at least 0 | SS +10.1 ps, TT +9.3 ps, FF +4.8 ps, in both modes; through the changed nets +29.1 ps at FF (flow) | `signoff` slack, `eco/timing.tcl` |
 | Slew and capacitance | Liberty's limits (320 ps) | 0 pins over in both modes at every corner; worst slew 315.1 ps at SS, worst load 10.87 of 23.04 fF | `signoff` electrical |
 | Static IR drop | at most 2.5% per rail | VDD 0.98% (6.84 mV), VSS 0.81% (5.69 mV), both at the delay-line macro (estimate: macro powers from their abstract views, assumed SoC grid) | `signoff` ir |
 | Power at the sustained workload | at most 52.0 mW at TT, each bank's own power at most 0.6 mW | 49.79 mW, each bank 0.37 mW, spares counted, decap without a Liberty view left out (estimate: typical-only SRAM views) | `signoff` power, `scripts/power_table.py` |
 | Macro clocks | each macro clock pin clocked only with its port's enable | banks clocked in 8.70% of the workload's cycles, the delay line in 72.48%, no edge without an access, no access without an edge | `scripts/check_macro_clocks.sh` |
-| Spares | the specification's kit, every logic cell within 35 um of a complete group | 48 groups of 46 cells, counts by kind as the plan gives, every input on a tie, no output loaded, the farthest logic cell 29.0 um away; 8 revision ties under their RTL names, each spare within 2 um | `scripts/check_spares.tcl` |
-| DRC, LVS, equivalence, crossings | clean, proved | DRC 0 in the judged rules (deck on 94 of 468 windows, see below), LVS 0 shorts and 0 of 139,791 nets open (metal traced to pins; the kit has no device deck), routing 0 violations, equivalence 14,554 registers proved, 0 unlisted crossings | `signoff` drc, lvs, equiv, crossings |
+| Spares | the specification's kit, every logic cell within 35 um of a complete group | 48 groups of 46 cells, counts by kind as the plan gives; 54 spares of `spare_g24` and `spare_g25` used by the change, every unused input on a tie and no unused output loaded; the farthest logic cell 29.0 um from an untouched group; 8 revision ties, bit 0 on its spare tie (metal revision 1) | `scripts/check_spares.tcl` |
+| DRC, LVS, equivalence, crossings | clean, proved | DRC 0 in the judged rules (deck on sign-off's sample of windows, the changed one among them), LVS 0 shorts and 0 of 139,843 nets open (metal traced to pins; the kit has no device deck), routing 0 violations, equivalence 14,565 registers proved against the patched RTL's synthesis, 0 unlisted crossings | `signoff` drc, lvs, equiv, crossings |
 | Outline | 1.4:1 at 52% starting utilization at RTL freeze | 250.614 x 179.010 um (44,862.4 um^2), derived from the freeze netlist; starting utilization today 52.65%, final 57.68% | `scripts/check_util.tcl` |
 | Cells | about 50,000 placed (estimate) | 121,958 synthesized, 142,306 in the final database with 2,216 spares (see Size) | `signoff` size, finishing stage |
-| Clock skew, all sinks with SRAMs | within 80 ps | SS 62.9 ps, TT 48.9 ps, FF 38.0 ps over 14,554 sinks (10 SRAM clock pins behind their gates; the spare gates and their flops, which carry no clock, left out); mean insertion delay 411.9, 303.4 and 211.3 ps | `scripts/check_skew.tcl` |
-| Clock-gated flops | at least 85% | 99.57% (14,482 of 14,544 flops, 371 gates; the 384 spare flops, behind their closed gates, counted apart) | `scripts/check_gating.tcl` |
+| Clock skew, all sinks with SRAMs | within 80 ps | SS 70.0 ps, TT 49.5 ps, FF 37.4 ps over 14,570 sinks (10 SRAM clock pins and the 16 flops behind the two opened spare gates among them; the 46 closed spare gates' 368 flops left out); mean insertion delay 412.7, 304.0 and 211.7 ps | `scripts/check_skew.tcl` |
+| Clock-gated flops | at least 85% | 99.57% (14,493 of 14,555 flops, 373 gates, the 11 used spare flops among them; 373 unused spare flops counted apart) | `scripts/check_gating.tcl` |
 | SLVT share | at most 28% | 0% (0 of 142,297 cells) | `scripts/check_vt.tcl` |
-| Scan shift | 8 chains shift end to end | 8 chains of 1,818 flops, each `scan_out` following its `scan_in` true; the spare flops on no chain | `scripts/check_scan_shift.sh`, `scripts/check_floorplan.tcl` |
+| Scan shift | 8 chains shift end to end | 8 chains of 1,818 flops, each `scan_out` following its `scan_in` true; the spare flops, the change's 11 non-scan flops among them, on no chain | `scripts/check_scan_shift.sh`, `scripts/check_floorplan.tcl` |
 | Reset, four-state | no control output unknown | every control output known from edge r+2 on | `scripts/check_reset_x.sh` |
 | Reserved M7 tracks | no block metal | 1,292 of 3,916 tracks reserved, none of the block's signal shapes on them | `scripts/check_m7_tracks.tcl` |
 | Floorplan rules | banks, pins, bands, chains | pass (frozen outline, banks, pins, layers, bands, chains) | `scripts/check_floorplan.tcl` |
@@ -218,18 +288,43 @@ What the checks leave out, and the weaknesses that stay:
   release has taken that branch, since each ECO had hold misses to mend, and
   the fix (write the routed copy with decap and fill ahead of the
   extraction) waits for the next change to the flow.
-- The router's own checker finds markers on the final database that the
-  router did not report (9 in the 9 x 12 um window of the trial, on the
-  routed ECO database as well). Sign-off's routing and drc groups pass; the
-  trial's splice check compares with the base's markers.
-- The spare flops are reached only by their group's gate, tied closed. A fix
-  that uses them opens the gate by a metal change, and their clock then
-  arrives about a gate's delay after the gate's clock pin (371 to 430 ps at
-  SS). The spare gates hang on upper tree nets up to 68 um from their nearest
-  pin, so a fix should check the skew of those flops again.
-- The trial metal change ran eight sign-off groups (frozen, routing, drc,
-  lvs, rtl, slack, bench, electrical), not gatesim, equiv, power, IR, the
-  other groups or the own checks.
+- The router's own checker finds 499 markers at 179 places on the release
+  1.2 final database that the router did not report. Each lies on a
+  boundary of the checker's 7-gcell blocks, and the GDS has continuous,
+  rule-clean metal at every one (`runs/base_markers.rst`), so they are
+  artefacts. The splice step of a metal change still fails on any marker
+  that is new or names a changed net.
+- The kit's KLayout deck, as sign-off runs it, missed planted 8 nm gaps
+  between two minimum-width M3 wires, side by side and end to end, while it
+  caught them between wide plates (`runs/base_markers.rst`). A spacing fault
+  between thin wires could therefore pass sign-off's drc; the router's
+  checker and the splice step's window check are the guard for a metal
+  change.
+- The hang of release 1.2 needs an idle transform: in a busy stream the
+  second block of a pair waits for a free profile half while the first
+  leaves the transform, so the five-and-one and three-and-three splits stop
+  release 1.2 only after an idle stretch. The bench's `drops` case puts 800
+  ignored packets ahead of each pair; the interface states the host rule
+  without that condition, which is the safe side.
+- Release 1.2.1's used spare flops arrive last among the sinks (the g24 flops
+  at 460.1 ps at SS), so the own skew check has 10.0 ps left to its 80 ps
+  bar, and sign-off's clock slew rose from 42.4 to 52.9 ps at a spare flop's
+  clock pin (bar 60 ps). The spare gates hang on upper tree nets up to 68 um from their
+  nearest pin; a later fix that uses other groups should read their skew
+  first.
+- A metal change's route step holds the nets near the changed ones as
+  fixed regular wiring, cut to the shapes near the changed nets' guides and
+  without their pins in the scratch session. The router does not always
+  respect such a neighbour: on release 1.2.1 its first pass left 10 checker
+  markers (2 of them shorts with a neighbour) that it had not reported. The
+  step checks each pass on the spliced database and blocks the markers for
+  the next pass, and fails when its passes run out; the second pass was
+  clean.
+- The RTL, run in Verilator from a random start before reset, stops at an
+  assertion of `cpe_reduce` (a reduction level claimed by two passes) at the
+  first edge. Release 1.2's RTL does the same; the bench and sign-off start
+  the RTL defined, and gatesim's random starts run netlists, which have no
+  assertions. The assertion is left as it is.
 - Setup at SS (+4.9 ps) and hold at its worst corner (+4.9 ps at FF) are
   thinner than in release 1.1 (+6.8 and +5.4 ps). Port skew rose from 28.9
   to 40.2 ps against its 50 ps bar and the worst slew from 310.8 to 315.1 ps
@@ -266,9 +361,9 @@ What the checks leave out, and the weaknesses that stay:
 | `tb/` | the self-checking testbench and its test plan |
 | `tests/cases/` | bench vectors, generated by `model/gen_cases.py` |
 | `flow/` | constraints by mode, ORFS synthesis settings and the own Tcl stages, the spares stage among them |
-| `eco/` | the trial metal-only change (not released): its patch, script and make targets |
+| `eco/` | metal-only changes: release 1.2.1's patch and gate edits, the trial's edit, the patch, route and splice script, the timing and picture scripts, and their make targets |
 | `scripts/` | the project's own checks (floorplan, scan shift, reset, clock gating, macro clocks, spares, Vt, utilization, skew, M7 tracks, views, pin and cell tables) and their damaged inputs, the power tables (`power_table.py`), the spare table (`spare_table.tcl`) and the decap figure (`decap_charge.tcl`) |
-| `signoff/` | sign-off configuration, the locked limits, the trial metal change's configuration and, while anything is open, the pending list |
+| `signoff/` | sign-off configurations of the base, of release 1.2.1's change and of the trial, the locked limits and, while anything is open, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, pin, cell and spare tables, review table, layout pictures |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
@@ -293,7 +388,9 @@ flow through detailed placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
-and the macro clock check with its damaged RTL. On a clean clone of
+and the macro clock check with its damaged RTL, then the design and bench
+groups of `signoff/cardigan_cpe_drops.toml` on release 1.2.1's patched copy
+(about 40 s more). On a clean clone of
 release 1.2 it took 869 s (15 minutes) through `.ci/run`, with the release
 run's checks beside it; release 1.1 took 1,018 s with nothing beside it.
 
@@ -306,20 +403,29 @@ only in
 
 which rebuilds every result from the checkout (synthesis, floorplan, grid,
 scan, placement, clock tree, routing, ECO, finishing, GDS, the hand-off views
-and the routed picture), runs `signoff run` on all groups in both modes at
-every corner, then the own checks of `scripts/checks.mk` on the final
-database and each of them on a damaged copy, which must fail. A miss of an
+and the routed picture), then release 1.2.1's metal change on that base
+(patch, synthesis of the patched RTL, patch, route and splice steps,
+extraction, slack through the changed nets, GDS and picture), and runs
+`signoff run` on all groups in both modes at every corner for both
+configurations, side by side, with the own checks of `scripts/checks.mk`
+and each of them on a damaged copy, which must fail, on both databases and
+the change's views. A miss of an
 own check counts as open only where `signoff/pending` lists it. The release
-1.2 run took 5,803 s up to the out-of-memory stop and 4,907 s after its
+1.2.1 run took 142 minutes for the base's flow and 83 minutes for the rest
+(`runs/release_1.2.1.rst`); the release 1.2 run took 5,803 s up to the out-of-memory stop and 4,907 s after its
 restart, the release 1.1 run 12,003 s (3 h 20 min) with other runs beside
 it, and release 1.0's alone 8,090 s. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`.
 
 Stage targets: `make synth`, `spares`, `place`, `cts`, `global_route`, `route`,
 `eco`, `finish`, `gds`, `views`, `checks`, `checks-bad`, `pins`, `cells`,
-`spares-table`. `make eco-trial ECO_BASE=FOLDER ECO=FOLDER` applies the
-trial metal change to a copy of a final database and signs it off with
-`signoff/cardigan_cpe_eco.toml` (`runs/eco_trial.rst`).
+`spares-table`. `make eco-drops` builds release 1.2.1's change on the
+base's final database into `build/eco_drops` and signs it off with
+`signoff/cardigan_cpe_drops.toml` (`runs/eco_drops.rst`); `ECO_BASE=FOLDER`
+starts it from another final folder. `make eco-picture` draws its changed
+nets, and `scripts/gds_digest.py A.gds B.gds` compares two GDS streams
+without their dates. `make eco-trial` applies the trial metal change and
+signs it off with `signoff/cardigan_cpe_eco.toml` (`runs/eco_trial.rst`).
 Each stage keeps its database under `build/flow/run` and reruns only when
 the content of its inputs changes. `python3 model/cpe_model.py --self-test`
 checks the model, `python3 model/gen_cases.py` regenerates the vectors,

@@ -84,8 +84,9 @@ on both configurations in the clone, on the same databases:
    SIGNOFF PASS cardigan_cpe: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS cardigan_cpe_drops: 31 passed; not applicable: antenna, levels, faults
 
-In both, ``lock`` found the locked limits unchanged and ``record`` all 17
-figures of its rows in ``runs/signoff.csv`` within their bars (38 minutes,
+In both, ``lock`` found the locked limits unchanged and ``record`` passed
+17 of 17 items, every figure of the configuration's rows in
+``runs/signoff.csv`` measured again within its bar (38 minutes,
 side by side with eight threads each, beside the last own checks).
 
 ==========================  ==============================  ==============================

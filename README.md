@@ -58,9 +58,9 @@ that run's databases, for each configuration:
     SIGNOFF PASS cardigan_cpe: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS cardigan_cpe_drops: 31 passed; not applicable: antenna, levels, faults
 
-Their `lock` groups found the locked limits unchanged and their `record`
-groups all 17 figures of each configuration's rows in `runs/signoff.csv`
-within their bars.
+Their `lock` groups found the locked limits unchanged, and their `record`
+groups passed 17 of 17 items each, every figure of the configuration's rows
+in `runs/signoff.csv` measured again within its bar.
 
 <img src="doc/changed_nets_zoom.png" alt="Changed nets of release 1.2.1" width="560">
 

@@ -390,9 +390,9 @@ then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
 and the macro clock check with its damaged RTL, then the design and bench
 groups of `signoff/cardigan_cpe_drops.toml` on release 1.2.1's patched copy
-(about 40 s more). On a clean clone of release 1.2.1 it took 947 s
-through `.ci/run`; release 1.2's took 869 s (15 minutes) through `.ci/run`, with the release
-run's checks beside it; release 1.1 took 1,018 s with nothing beside it.
+(about 40 s more). Through `.ci/run` on a clean clone it took 947 s for
+release 1.2.1, 869 s for release 1.2 with the release run's checks beside
+it, and 1,018 s for release 1.1 with nothing beside it.
 
 CI does not run the clock tree, routing, the ECO, the GDS, the views, the
 other sign-off groups (rtl, gatesim, equiv, lvs, drc, timing, electrical,

@@ -346,6 +346,38 @@ metal revision 1 on placed spares) was read for faults in ordinary operation.
        with the other layers held, and the slack through every changed net
        at SS, TT and FF in both modes (``runs/eco_drops.rst``).
 
+Release 1.3
+-----------
+
+The plan of release 1.3 (the drop rule and ``DROPS`` in the RTL of a new mask
+set, then the 1.2 GHz grade on the same outline and pins) was read for
+faults. The row below is the one that the function of release 1.3 answers;
+the speed grade's rows follow with its timing work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-4
+     - Release 1.2.1's vectors, kept for the new mask set, would hold
+       ``REVISION`` at ``0x0_0001_0201`` for a part whose drop rule is
+       rewritten in its base layers. Software could not tell the two parts
+       apart, and a later metal change on either mask set would read the
+       same value.
+     - medium
+     - The drop rule goes into the RTL with ``REVISION`` at
+       ``0x0_0001_0300`` (major 1, minor 3, metal revision 0), its ties
+       drawn for metal revision 0 beside spares of the other value. Each
+       release reads a value of its own (``doc/interface.rst``).
+     - The ``clear_readback`` run against the new vectors, which differ from
+       release 1.2.1's in that one reply alone, and the spare check's tie
+       values, metal revision 0 on every tie (``runs/function_1.3.rst``).
+
 Decisions
 ---------
 

@@ -115,26 +115,28 @@ five such packets, so the host must send at most five clear and readback
 packets from the first beat of one block to the last beat of the next.
 Settings and reselect packets are not limited.
 
-The two metal revisions differ when the host breaks this rule.
+The releases differ when the host breaks this rule.
 
-* Metal revision 0 (release 1.2). A sixth packet waits at the head of the
-  input buffer in front of the remaining beats of a block, so that block can
-  never end and the input stops until the next reset. The rule that release
-  1.2 stated, five per block, did not prevent this. With two blocks back to
-  back, five readbacks inside the first and one inside the second stop the
-  input, and so do three and three.
-* Metal revision 1 (release 1.2.1). A clear or readback packet that reaches
-  the head of the input while a block is being received (after its first
-  estimate beat and before the beat that ends it) is dropped when five clear
-  and readback packets have already been kept since the first beat of the
-  block before it. A dropped packet leaves the input buffer, acts on nothing
-  and sends no reply, and ``DROPS`` counts it. Packets between blocks are
-  counted but never dropped, because the transform then flushes the block
-  ahead. Discarded blocks count like well-formed ones, and after reset the
-  count starts at zero. The first block after reset has no block before it,
-  so its window starts at its own first beat, and the packets ahead of it,
-  which wait for no block, are not counted. A drop therefore depends only on the order of the
-  input, never on how fast the queue drains.
+* Release 1.2 (metal revision 0 of its mask set). A sixth packet waits at the
+  head of the input buffer in front of the remaining beats of a block, so that
+  block can never end and the input stops until the next reset. The rule that
+  release 1.2 stated, five per block, did not prevent this. With two blocks
+  back to back, five readbacks inside the first and one inside the second
+  stop the input, and so do three and three.
+* Release 1.2.1 (metal revision 1 of the same mask set) and release 1.3 (a
+  new mask set, with the rule in its base layers). A clear or readback packet
+  that reaches the head of the input while a block is being received (after
+  its first estimate beat and before the beat that ends it) is dropped when
+  five clear and readback packets have already been kept since the first
+  beat of the block before it. A dropped packet leaves the input buffer, acts
+  on nothing and sends no reply, and ``DROPS`` counts it. Packets between
+  blocks are counted but never dropped, because the transform then flushes
+  the block ahead. Discarded blocks count like well-formed ones, and after
+  reset the count starts at zero. The first block after reset has no block
+  before it, so its window starts at its own first beat, and the packets
+  ahead of it, which wait for no block, are not counted. A drop therefore
+  depends only on the order of the input, never on how fast the queue
+  drains. Both releases drop the same packets.
 
 After reset the settings are step 0x0800, threshold 0x0CCD (0.05) and floor
 0x000400, and every (user, port) has a reselect pending.
@@ -156,7 +158,7 @@ Address  Register         Contents
 0x5      ``DISCARDS``     blocks discarded since reset, 32 bits, wrapping
 0x6      ``REVISION``     release and metal revision, 24 bits
 0x7      ``DROPS``        packets dropped since reset, 4 bits, saturating at 15
-                          (zero in metal revision 0)
+                          (zero in release 1.2)
 0x8-0xF  reserved         zero
 =======  ===============  ====================================================
 
@@ -171,17 +173,28 @@ ahead of the readback in input order.
 Bits   Field           Contents
 =====  ==============  ========================================================
 35:24  unused          zero
-23:16  major           1 for release 1.2
-15:8   minor           2 for release 1.2
-7:0    metal revision  0 in release 1.2, 1 in release 1.2.1
+23:16  major           1
+15:8   minor           the release's minor number, 2 or 3
+7:0    metal revision  the metal-only changes made on the release's mask set
 =====  ==============  ========================================================
 
-Release 1.2 therefore reads ``0x0_0001_0200`` and release 1.2.1 reads
-``0x0_0001_0201``. Major and minor are the
-release number, fixed in the RTL. A metal-only change leaves them as they are
-and flips metal revision bits instead. Each of these bits comes from a tie
-cell of its own, with a spare tie cell of the other value placed beside it,
-so that one bit is flipped by moving one connection.
+Major and minor are the release number, fixed in the RTL. A metal-only
+change leaves them as they are and flips metal revision bits instead. Each
+of these bits comes from a tie cell of its own, with a spare tie cell of the
+other value placed beside it, so that one bit is flipped by moving one
+connection. Every release reads a value of its own.
+
+==========  ===========================  ==================  ==================
+Release     Mask set                     Drop rule           ``REVISION``
+==========  ===========================  ==================  ==================
+1.2         1.2, metal revision 0        none                ``0x0_0001_0200``
+1.2.1       1.2, metal revision 1        in metal            ``0x0_0001_0201``
+1.3         1.3, metal revision 0        in the base layers  ``0x0_0001_0300``
+==========  ===========================  ==================  ==================
+
+Release 1.3 is the first mask set with the drop rule in its base layers. A
+later metal-only change on the 1.3 mask set reads ``0x0_0001_0301`` and up,
+so it never reads like a part of the 1.2 mask set.
 
 Banks and word layouts
 ~~~~~~~~~~~~~~~~~~~~~~

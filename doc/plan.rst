@@ -242,8 +242,8 @@ transform, a block still in progress included. ``BLOCKS`` and ``DISCARDS`` chang
 consumes the reselect mark of its (user, port) at its first beat, and a
 discarded block returns the mark at its end, ORed with any mark set since.
 
-Metal revision 1 (release 1.2.1) drops a clear or readback packet that would
-stop the input. Such a packet waits for every block ahead of it, and while a
+Release 1.3 drops a clear or readback packet that would stop the input, a
+rule that release 1.2.1 made in metal on the 1.2 mask set. Such a packet waits for every block ahead of it, and while a
 block is being received the transform steps only on that block's beats, so a
 packet inside a block can wait for the beats of the block behind it. With
 the queue and the sequencer's command register full, the next packet would
@@ -261,8 +261,12 @@ since the transform then flushes the block ahead. The first block after
 reset has no block before it, so its window starts at its own first beat
 and the packets ahead of it, which wait for no block, are not counted. A
 drop thus follows from the input order alone, and the model gives it
-bit-exact. Metal revision 0 (release 1.2) has no counts and stops the input
-instead.
+bit-exact. Both counts saturate at five and ``DROPS`` at 15. The counts
+sit behind a clock gate that a block's first beat or a kept packet opens,
+and ``DROPS`` behind one that a drop opens. Release 1.2 has no counts and stops the input instead;
+release 1.2.1 drops the same packets with counts in Johnson code on spare
+flops off the scan chains, where release 1.3 has binary counts on scan
+flops.
 
 During a stall the parser, the transform and the selector hold. The skid
 buffer's input side, ``s_axis_tready`` and the command queue keep running.
@@ -577,8 +581,8 @@ Command queue
     the skid buffer and holds up the input until a command issues. Since
     a packet inside a block can wait for the next block's beats, five
     clear and readback packets from the first beat of one block to the last
-    beat of the next is the most the host may send, and metal revision 1
-    drops the packet that would go beyond it.
+    beat of the next is the most the host may send, and releases 1.2.1 and
+    1.3 drop the packet that would go beyond it.
 
 Weights
     Q2.14 covers [-2, 2) in steps of 2^-14. A predictor of a tap that only
@@ -810,8 +814,8 @@ the spare tie of revision bit 0 (``runs/eco_drops.rst``). The other 46
 groups are untouched.
 
 Each bit of the ``REVISION`` register's metal revision comes from a kit
-tie cell instantiated in the RTL (``TIELOx1`` for the 0 bits of release
-1.2), an RVT tie that the flow's tie repair, which works on the LVT ties,
+tie cell instantiated in the RTL (``TIELOx1`` for the 0 bits of releases
+1.2 and 1.3), an RVT tie that the flow's tie repair, which works on the LVT ties,
 does not copy or move. The spares stage places a spare tie of the other
 value 0.5 um beside each of them (``spare_revision_tie_0`` to ``_7``), and
 keeps both dont_touch. Legalization moves some by a row or two, so the

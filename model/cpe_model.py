@@ -17,11 +17,14 @@ THRESHOLD_RESET = 0x0CCD
 FLOOR_RESET = 0x000400
 ID_VALUE = 0x43504531
 REVISION_MAJOR = 1
-REVISION_MINOR = 2
+REVISION_MINOR = 3
 METAL_REVISION = 0x00
 REVISION_VALUE = REVISION_MAJOR << 16 | REVISION_MINOR << 8 | METAL_REVISION
 
 SET_STEP, SET_THRESH, SET_FLOOR, RESELECT, CLEAR, READ_REG, READ_BANK = range(1, 8)
+COMMANDS = (CLEAR, READ_REG, READ_BANK)
+WINDOW_LIMIT = 5
+DROPS_MAX = 15
 
 
 # arithmetic
@@ -252,6 +255,10 @@ class Cardigan:
         self.reselect = [True] * 32
         self.blocks = 0
         self.discards = 0
+        self.drops = 0
+        self.window = 0
+        self.since_block = 0
+        self.block_seen = False
         self.block = None
         self.deferred = []
         self.output = []
@@ -274,6 +281,8 @@ class Cardigan:
             snapshot = Snapshot(self.step, self.threshold, self.floor, self.reselect[pair])
             self.reselect[pair] = False
             self.block = OpenBlock(user, port, snapshot)
+            self.window = self.since_block if self.block_seen else 0
+            self.since_block, self.block_seen = 0, True
         block = self.block
         block.samples.append((signed(data, 16), signed(data >> 16, 16)))
         if not last and len(block.samples) < 64:
@@ -295,6 +304,20 @@ class Cardigan:
     def packet(self, user_field, data):
         opcode = data >> 28
         user, port = user_field & 7, (user_field >> 3) & 3
+
+        # A clear or readback inside a block is dropped once five were kept
+        # since the first beat of the block before it. A sixth would wait at
+        # the head of the input in front of the beats that the block ahead
+        # needs to leave the transform. The first block after reset has no
+        # block before it, so its window starts at zero and the packets
+        # ahead of it are not counted.
+        if opcode in COMMANDS:
+            if self.block is not None and self.window >= WINDOW_LIMIT:
+                self.drops = min(DROPS_MAX, self.drops + 1)
+                return
+            self.window += 1
+            self.since_block += 1
+
         command = None
         if opcode == SET_STEP:
             self.step = data & 0xFFFF
@@ -320,7 +343,7 @@ class Cardigan:
 
     def register(self, address):
         values = {0: ID_VALUE | LANES_DEFAULT << 32, 1: self.step, 2: self.threshold,
-                  3: self.floor, 4: self.blocks, 5: self.discards, 6: REVISION_VALUE}
+                  3: self.floor, 4: self.blocks, 5: self.discards, 6: REVISION_VALUE, 7: self.drops}
         return values.get(address, 0)
 
     def execute(self, command):
@@ -503,7 +526,7 @@ def check_registers():
     model = Cardigan()
     model.run([packet_beat(READ_REG, address) for address in (0, 6, 7, 15)])
     values = [value for _, _, value in model.output]
-    assert values == [0x4_4350_4531, 0x0_0001_0200 | METAL_REVISION, 0, 0], [hex(value) for value in values]
+    assert values == [0x4_4350_4531, 0x0_0001_0300 | METAL_REVISION, 0, 0], [hex(value) for value in values]
 
 
 def check_clear_readback():
@@ -520,8 +543,55 @@ def check_clear_readback():
         assert stream.energy == sum(magnitude2(x) for x in stream.history)
 
 
+def check_drops():
+    samples = [(250 * (n % 7 - 3), 120 * (n % 4)) for n in range(64)]
+
+    def inside(user, packets, length=64, last_at=64):
+        beats = block_beats(user, 0, samples, length, last_at)
+        return beats[:1] + packets + beats[1:]
+
+    def replies(model):
+        return [beat for beat in model.output if beat[1] >> 9 & 1]
+
+    # five and one, back to back
+    model = Cardigan()
+    model.run(inside(0, []) + inside(1, [packet_beat(READ_REG, 1)] * 5) + inside(2, [packet_beat(READ_REG, 2)])
+              + [packet_beat(READ_REG, 7)])
+    assert [beat[1] & 0xFF for beat in replies(model)] == [1] * 5 + [7] and model.output[-1][2] == 1
+
+    # three and three, then seven in a block whose window starts at the one before
+    model = Cardigan()
+    model.run(inside(0, [packet_beat(READ_REG, 1)] * 3) + inside(1, [packet_beat(READ_BANK, 1)] * 3)
+              + [packet_beat(READ_REG, 7)] + inside(2, [packet_beat(READ_REG, 7)] * 7)
+              + [packet_beat(READ_REG, 7)])
+    assert [beat[2] for beat in replies(model)][-4:] == [1, 1, 1, 6] and len(replies(model)) == 9
+
+    # between blocks nothing is dropped, settings are never counted
+    model = Cardigan()
+    model.run(inside(0, [packet_beat(SET_STEP, 0x400)] * 6) + [packet_beat(READ_REG, 7)] * 7
+              + inside(1, [packet_beat(CLEAR, 1), packet_beat(SET_STEP, 0x500), packet_beat(READ_REG, 1)]))
+    assert len(replies(model)) == 7 and model.drops == 2 and not any(model.clear_pending)
+    assert model.step == 0x500
+
+    # a discarded block opens a window, and DROPS stops at 15
+    model = Cardigan()
+    model.run(inside(0, [packet_beat(READ_REG, 0)] * 5, length=10, last_at=10)
+              + inside(1, [packet_beat(READ_REG, 0)] * 20) + [packet_beat(READ_REG, 7)])
+    assert (model.discards, len(replies(model)), model.output[-1][2]) == (1, 6, DROPS_MAX)
+
+    # the first block after reset counts only its own packets, in both windows
+    model = Cardigan()
+    model.run([packet_beat(READ_REG, 1)] * 5 + [packet_beat(CLEAR, 1), packet_beat(READ_BANK, 1)]
+              + inside(0, [packet_beat(READ_REG, 7)]) + inside(1, [packet_beat(READ_REG, 2)] * 4)
+              + [packet_beat(READ_REG, 7)])
+    assert len(replies(model)) == 12 and model.drops == 0
+    model = Cardigan()
+    model.run(inside(0, [packet_beat(READ_REG, 1)] * 5 + [packet_beat(READ_REG, 2)]) + [packet_beat(READ_REG, 7)])
+    assert [beat[1] & 0xFF for beat in replies(model)] == [1] * 5 + [7] and model.output[-1][2] == 1
+
+
 CHECKS = [check_tables, check_package, check_arithmetic, check_transform, check_selection,
-          check_nlms_step, check_framing, check_registers, check_clear_readback]
+          check_nlms_step, check_framing, check_registers, check_clear_readback, check_drops]
 
 
 def self_test():

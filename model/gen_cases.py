@@ -509,6 +509,101 @@ def case_readback_chain():
                   "or a bank word", Expect(outputs=8 * occasion + replies)
 
 
+DROPS_ADDRESS = 7
+
+
+def drops_read(output):
+    return [value for _, user_field, value in output if user_field == 1 << 9 | DROPS_ADDRESS]
+
+
+def case_drops():
+    rng = np.random.default_rng(1009)
+    pairs = [(user, port) for user in range(8) for port in (0, 1)]
+    channels = {pair: Channel(rng, 11) for pair in pairs}
+    occasions = {pair: 0 for pair in pairs}
+
+    def block(pair, inside=(), length=64, last_at=64):
+        occasion = occasions[pair]
+        occasions[pair] += 1
+        samples = channels[pair].samples(rng, occasion)[:length]
+        return interleave(estimates(*pair, occasion, samples, last_at), inside)
+
+    def stream(user, port, tap):
+        return user << 5 | port << 3 | tap
+
+    # Ignored packets keep the input at full rate while the blocks ahead
+    # finish, so that the next pair meets an idle transform with both profile
+    # halves free. Only then does the pair stop release 1.2, since otherwise
+    # its second block waits for a half while the first leaves the transform.
+    pause = [packet(0)] * 800
+    drops = read_reg(DROPS_ADDRESS)
+
+    # DROPS first after reset, readbacks inside the first block
+    beats = [drops]
+    beats += block((0, 0), [(1, drops), (20, read_bank(1, stream(0, 0, 0))), (63, read_reg(4))])
+    beats += block((0, 1))
+    beats += pause
+
+    # five and one back to back: the one in the second block is dropped
+    beats += block((1, 0), [(3, drops), (10, read_bank(0, stream(0, 0, 1))), (20, packet(CLEAR, 0, user=1)),
+                            (30, read_reg(4)), (50, read_bank(3, stream(0, 0, 2)))])
+    beats += block((1, 1), [(32, read_bank(1, stream(1, 0, 0)))])
+    beats += [drops]
+    beats += block((2, 0))
+    beats += pause
+
+    # three and three: the last one of the second block, a clear of user 0, is dropped
+    beats += block((2, 1), [(1, read_bank(5, stream(1, 1, 3))), (16, packet(CLEAR, 0, user=2)), (40, drops)])
+    beats += block((3, 0), [(1, drops), (30, read_bank(7, stream(2, 0, 7))), (63, packet(CLEAR, 0, user=0))])
+    beats += [drops, read_bank(1, stream(0, 0, 0))]
+    beats += block((3, 1))
+
+    # seven in one block, five kept; settings and an unknown opcode inside are not counted
+    beats += block((4, 0), [(2, drops), (6, packet(SET_STEP, 0x0C00)), (8, read_bank(2, stream(3, 0, 1))),
+                            (12, packet(CLEAR, 0, user=3)), (24, read_bank(3, stream(3, 0, 1))),
+                            (25, packet(0xA, 0x123)), (30, read_reg(1)),
+                            (44, packet(RESELECT, 0, 0, 1)), (50, read_bank(6, stream(3, 1, 4))),
+                            (62, drops)])
+
+    # right behind it every clear and readback inside the block is dropped,
+    # and the packets just before its first and after its last beat are kept
+    beats += block((4, 1), [(0, read_reg(5)), (1, packet(CLEAR, 1)), (20, drops),
+                            (40, read_bank(1, stream(4, 0, 0))), (63, read_reg(0)), (64, drops)])
+
+    # four kept and two dropped, then one kept and four dropped
+    beats += block((5, 0), [(1, drops), (10, read_bank(0, stream(4, 1, 0))), (20, packet(CLEAR, 0, user=4)),
+                            (30, read_reg(5)), (40, drops), (50, read_bank(1, stream(4, 0, 0)))])
+    beats += block((5, 1), [(4, read_bank(1, stream(4, 0, 0))), (14, drops), (24, read_reg(4)),
+                            (34, packet(CLEAR, 0, user=5)), (44, read_bank(2, stream(5, 0, 2)))])
+
+    # seven between blocks are all kept
+    beats += [drops, read_bank(1, stream(4, 1, 1)), packet(CLEAR, 0, user=5), read_reg(4), drops,
+              read_bank(3, stream(5, 0, 3)), drops]
+
+    # DROPS saturates in a discarded block ended early by tlast
+    beats += block((6, 0), [(2, drops), (9, read_reg(5)), (17, read_bank(1, stream(5, 1, 0)))],
+                   length=26, last_at=26)
+    beats += block((6, 1), [(1, drops), (8, read_bank(1, stream(5, 1, 0))), (16, read_reg(5)), (24, drops),
+                            (32, packet(CLEAR, 0, user=6)), (40, drops), (48, read_reg(4))])
+
+    # a block ended by its 64th beat without tlast: the packet before that beat
+    # is dropped, the one after it is kept
+    beats += block((7, 0), [(5, drops), (63, read_bank(1, stream(6, 1, 0))), (64, drops)], last_at=0)
+    beats += block((7, 1))
+
+    # more blocks and packets, where the kept clears of users 1, 4 and 5 act
+    # and the dropped clears of user 0 and of every user do not
+    for pair in [(1, 0), (1, 1), (4, 0), (4, 1), (5, 0), (5, 1), (0, 0), (0, 1)]:
+        beats += block(pair, [(12, read_bank(1, stream(*pair, 0))), (48, drops)])
+    beats += [drops, read_reg(4), read_reg(5)] + [read_bank(bank, stream(5, 0, 1)) for bank in range(8)]
+
+    values = drops_read(Cardigan().run(beats))
+    assert values[0] == 0 and max(values) == 15 and values[-1] == 15, values
+    return beats, "DROPS read first after reset and inside the first block, back-to-back blocks with a split " \
+                  "of five and one and of three and three after an idle front end, seven packets inside one " \
+                  "block, drops in discarded blocks and until DROPS saturates at 15", None
+
+
 def write_case(name, builder):
     beats, note, expect = builder()
     output = Cardigan(trace=expect).run(beats)
@@ -533,6 +628,7 @@ BUILDERS = {
     "framing": case_framing,
     "short_stream": case_short_stream,
     "readback_chain": case_readback_chain,
+    "drops": case_drops,
 }
 
 

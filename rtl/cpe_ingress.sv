@@ -62,7 +62,7 @@ module cpe_ingress #(
   localparam logic [23:0] FLOOR_RESET     = 24'h000400;
   localparam logic [35:0] ID_VALUE        = {4'(LANES), 32'h43504531};
   localparam logic [7:0]  REVISION_MAJOR  = 8'd1;
-  localparam logic [7:0]  REVISION_MINOR  = 8'd2;
+  localparam logic [7:0]  REVISION_MINOR  = 8'd3;
   localparam logic [7:0]  METAL_REVISION  = 8'd0;
 
   // region reset and stall
@@ -194,14 +194,24 @@ module cpe_ingress #(
 
   // configuration packets, held by the stall like the rest of the output side
   logic parse;
+  logic command_opcode;
+  logic window_full;
+  logic drop_window;
   logic queued;
   logic queue_room;
   logic queue_push;
+  logic drop;
 
-  assign queued     = (opcode == CLEAR) | (opcode == READ_REG) | (opcode == READ_BANK);
-  assign parse      = head_valid & head_config & ~stall & (~queued | queue_room);
-  assign queue_push = parse & queued;
-  assign pop        = take | parse;
+  // A clear or readback that reaches the head inside a block, with five kept
+  // since the first beat of the block before, is dropped. It then parses like
+  // an unknown opcode, so it leaves the skid buffer even with the queue full.
+  assign command_opcode = (opcode == CLEAR) | (opcode == READ_REG) | (opcode == READ_BANK);
+  assign drop_window    = ~sample_first & window_full;
+  assign queued         = command_opcode & ~drop_window;
+  assign parse          = head_valid & head_config & ~stall & (~queued | queue_room);
+  assign queue_push     = parse & queued;
+  assign drop           = head_valid & head_config & ~stall & command_opcode & drop_window;
+  assign pop            = take | parse;
 
   // settings
   logic step_write;
@@ -367,6 +377,70 @@ module cpe_ingress #(
     end
   end
 
+  // Command window
+  // A clear or readback packet that reaches the head inside a block is
+  // dropped once five have been kept since the first beat of the block before
+  // it. kept_block counts the commands kept since the first beat of the
+  // latest block and kept_window those since the first beat of the block
+  // before it; both saturate at the limit. The first block after reset has no
+  // block before it, so its window starts at its own first beat, and the
+  // commands ahead of it are not counted.
+  localparam logic [2:0] WINDOW_LIMIT = 3'd5;
+
+  logic [2:0] kept_block;
+  logic [2:0] kept_window;
+  logic       block_seen;
+  logic       block_start;
+  logic       window_clk;
+
+  assign block_start = take & sample_first;
+  assign window_full = kept_window == WINDOW_LIMIT;
+
+  cpe_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (block_start | queue_push | reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (reset) begin
+      block_seen  <= 1'b0;
+      kept_block  <= 3'd0;
+      kept_window <= 3'd0;
+    end else if (block_start) begin
+      block_seen  <= 1'b1;
+      kept_block  <= 3'd0;
+      kept_window <= block_seen ? kept_block : 3'd0;
+    end else begin
+      if (kept_block != WINDOW_LIMIT) begin
+        kept_block <= kept_block + 3'd1;
+      end
+      if (kept_window != WINDOW_LIMIT) begin
+        kept_window <= kept_window + 3'd1;
+      end
+    end
+  end
+
+  // dropped commands, saturating at 15
+  logic [3:0] drops;
+  logic       drops_clk;
+
+  cpe_clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      ((drop & (drops != 4'hF)) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk) begin
+    if (reset) begin
+      drops <= 4'd0;
+    end else begin
+      drops <= drops + 4'd1;
+    end
+  end
+
   // Metal revision
   // Each bit comes from a kit tie cell of its own, which the flow keeps in
   // place beside a spare tie of the other value. A metal-only change then
@@ -397,6 +471,7 @@ module cpe_ingress #(
       4'h4:    register_value = {4'd0, blocks};
       4'h5:    register_value = {4'd0, discards};
       4'h6:    register_value = {12'd0, REVISION_MAJOR, REVISION_MINOR, metal_revision};
+      4'h7:    register_value = {32'd0, drops};
       default: register_value = 36'd0;
     endcase
   end

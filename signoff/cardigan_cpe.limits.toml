@@ -85,3 +85,9 @@ max = 24.0
 [[goal]]
 figure = "die_area_um2"
 max = 44862.5
+
+# Power at TT on the workload at 1.0 GHz, the budget since the power recovery
+
+[[goal]]
+figure = "power_mw"
+max = 52.0

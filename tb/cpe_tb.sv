@@ -692,6 +692,26 @@ module cpe_tb;
     finish_pass();
   endtask
 
+  // Another case ahead of the run's own one, so that its first packet is the
+  // first after the power-on reset. Both run at the run's timing.
+  task automatic run_opening(string name);
+    string own;
+    own = case_name;
+    case_name = name;
+    load_case();
+    if (failed) return;
+    power_on_reset(8);
+    restart_case(0);
+    finish_pass();
+    if (failed) return;
+    case_name = own;
+    load_case();
+    if (failed) return;
+    pulse_reset(4);
+    restart_case(0);
+    finish_pass();
+  endtask
+
   // Resets in mid-traffic, alternately of 2 to 16 cycles and of one cycle.
   // Before each one-cycle reset m_axis_tready is held low for a while, so
   // that beats wait in the output FIFO when the reset lands.
@@ -855,7 +875,8 @@ module cpe_tb;
       $finish;
     end
     else if (test_name == "workload") run_workload();
-    else if (test_name == "config" || test_name == "extremes" || test_name == "ties" || test_name == "framing") run_passes(1);
+    else if (test_name == "config" || test_name == "extremes" || test_name == "framing") run_passes(1);
+    else if (test_name == "ties") run_opening("drops");
     else if (test_name == "clear_readback" || test_name == "backpressure") run_passes(3);
     else if (test_name == "stall_slot") run_sweep(SLOT_OFFSETS * SLOT_LENGTH_COUNT);
     else if (test_name == "stall_block") begin

@@ -16,12 +16,16 @@ EARLY ?= build/flow/early
 PACKAGES := rtl/cpe_tables_pkg.sv $(filter-out rtl/cpe_tables_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 VERILOG_FILES ?= $(abspath $(RTL))
-FLOW_SCRIPTS := flow/setup.tcl flow/soc_grid.tcl flow/cardigan_cpe.sdc flow/cardigan_cpe_flow.sdc flow/stage.sh
+FLOW_SCRIPTS := flow/setup.tcl flow/vt_cap.tcl flow/soc_grid.tcl flow/cardigan_cpe.sdc flow/cardigan_cpe_flow.sdc flow/stage.sh
 
 export CPE_RESULTS := $(abspath $(RUN))
 export CPE_FLOW_DIR := $(abspath flow)
 export CPE_NETLIST := $(CPE_RESULTS)/1_synth.v
-export CPE_VT := L R
+# Threshold voltages open to the flow. With SL added, the repair steps may
+# use SLVT, held to the cap of flow/vt_cap.tcl.
+export CPE_VT ?= L R
+# The speed grade's functional period in ps: 1000 (1.0 GHz) or 833 (1.2 GHz)
+export CPE_PERIOD ?= 1000
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
@@ -98,22 +102,20 @@ check-bad: place
 	@grep '^FAIL' $(BAD)/check.log
 	@echo "check-bad: the damaged floorplan fails as it should"
 
-# CI: the RTL groups of sign-off (bench, coverage, mutants), the bench on
-# release 1.2.1's patched copy, and the macro clock check with its damaged
-# RTL, on their pinned threads beside the flow to detailed placement, the
-# early sign-off on the placed database and the floorplan check with its
-# damaged copy.
+# CI: the RTL groups of sign-off (bench, coverage, mutants) and the macro
+# clock check with its damaged RTL, on their pinned threads beside the flow to
+# detailed placement, the early sign-off on the placed database and the
+# floorplan check with its damaged copy. The 1.2 GHz configuration is read
+# and validated too.
 TEST_RTL ?= build/test/rtl
 .PHONY: test-rtl test-flow
 test:
 	@$(MAKE) --no-print-directory -j 2 test-rtl test-flow
 
 test-rtl:
+	signoff validate signoff/cardigan_cpe_1g2.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(TEST_RTL)
 	$(MAKE) --no-print-directory check-macro-clocks check-macro-clocks-bad CHECKS=build/test/checks
-	$(MAKE) --no-print-directory eco-design ECO=build/test/eco_drops ECO_PATCH=eco/drops.patch
-	signoff run signoff/cardigan_cpe_drops.toml -j $(NUM_CORES) -D eco=build/test/eco_drops --only design,bench \
-	  --out build/test/rtl_drops
 
 test-flow:
 	$(MAKE) --no-print-directory early
@@ -135,41 +137,23 @@ clean-flow:
 # Clock tree, routing and GDS
 include flow/backend.mk
 include eco/eco.mk
+include flow/study.mk
 -include flow/docs.mk
 
-# Sign-off: every result rebuilt from this checkout, the sign-off command in
-# both modes at every corner, then the own checks and their damaged inputs,
-# on the base and on the metal change of release 1.2.1 with its own
-# configuration. The databases are built first, one after the other, and the
-# two sign-offs with their own checks then run side by side. The sign-off
-# command exits 0 when all that fails is on the pending list.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures, each configuration its own rows.
+# Sign-off: every result rebuilt from this checkout at 1.0 GHz, the sign-off
+# command in both modes at every corner, then the own checks and their
+# damaged inputs. The sign-off command exits 0 when all that fails is on the
+# pending list. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves the main figures.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-DROPS_FINAL := build/eco_drops
-DROPS_CHECKS := RUN=$(RUN) FINAL=$(DROPS_FINAL) FINAL_TARGET=eco-ready METAL_REVISION=1
-.PHONY: signoff signoff-base signoff-drops
+.PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory gds views generated routed-picture
-	@$(MAKE) --no-print-directory eco-gds eco-picture eco-design eco-synth $(DROPS)
-	@$(MAKE) --no-print-directory -j 2 signoff-base signoff-drops
-
-signoff-base:
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D run=$(RUN) -D final=$(FINAL) $(SIGNOFF_FLAGS) \
 	    > $(RUN)/logs/signoff_base.log 2>&1 || status=1; \
 	  tail -n 40 $(RUN)/logs/signoff_base.log; \
 	  scripts/own_checks.sh RUN=$(RUN) FINAL=$(FINAL) > $(RUN)/logs/own_checks_base.log 2>&1 || status=1; \
 	  grep '^own' $(RUN)/logs/own_checks_base.log; \
-	  exit $$status
-
-signoff-drops:
-	@status=0; \
-	  $(MAKE) --no-print-directory eco-signoff $(DROPS) ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
-	    > $(RUN)/logs/signoff_drops.log 2>&1 || status=1; \
-	  tail -n 40 $(RUN)/logs/signoff_drops.log; \
-	  { $(MAKE) --no-print-directory views $(DROPS_CHECKS) && scripts/own_checks.sh $(DROPS_CHECKS); } \
-	    > $(RUN)/logs/own_checks_drops.log 2>&1 || status=1; \
-	  grep -E '^(own|views|timing_model)' $(RUN)/logs/own_checks_drops.log; \
 	  exit $$status

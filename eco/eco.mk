@@ -1,28 +1,22 @@
 # Metal-only changes on a final database
 #
-# Release 1.2.1 is the drop rule of the command queue with DROPS and metal
-# revision 1 (make eco-drops). The trial of release 1.2 flips revision bit 0
-# alone (make eco-trial). ECO_BASE names the final folder that a change
-# starts from and ECO the folder that it writes, for example
-#   make eco-drops ECO_BASE=/work/rel12/build/cardigan_cpe/final
+# The trial flips revision bit 0 alone (make eco-trial). Release 1.2.1's
+# change is rebuilt from its own commit. ECO_BASE names the final folder that
+# a change starts from and ECO the folder that it writes.
 
 BASE_FINAL := build/cardigan_cpe/final
 ECO_BASE ?= $(BASE_FINAL)
 ECO_SIGNOFF_FLAGS ?=
 
-# Release 1.2.1
-DROPS := ECO=build/eco_drops ECO_PATCH=eco/drops.patch ECO_EDITS=eco/drops_edits.tcl \
-  ECO_TOP_LAYER=M4 ECO_SIGNOFF_CONFIG=signoff/cardigan_cpe_drops.toml
-
-# Trial of release 1.2
+# Trial
 TRIAL := ECO=build/eco ECO_PATCH=eco/metal_revision_1.patch ECO_EDITS=eco/metal_revision_1_edits.tcl \
   ECO_TOP_LAYER=M3 ECO_SIGNOFF_CONFIG=signoff/cardigan_cpe_eco.toml
 
-ECO ?= build/eco_drops
-ECO_PATCH ?= eco/drops.patch
-ECO_EDITS ?= eco/drops_edits.tcl
-ECO_TOP_LAYER ?= M4
-ECO_SIGNOFF_CONFIG ?= signoff/cardigan_cpe_drops.toml
+ECO ?= build/eco
+ECO_PATCH ?= eco/metal_revision_1.patch
+ECO_EDITS ?= eco/metal_revision_1_edits.tcl
+ECO_TOP_LAYER ?= M3
+ECO_SIGNOFF_CONFIG ?= signoff/cardigan_cpe_eco.toml
 ECO_SIGNOFF_OUT ?= $(ECO)/signoff
 ECO_SCRIPT := eco/metal_change.tcl
 
@@ -32,10 +26,7 @@ ECO_STAGE := CPE_RESULTS=$(abspath $(ECO)) CPE_ECO_BASE=$(abspath $(ECO_BASE)) \
   CPE_ECO_EDITS=$(abspath $(ECO_EDITS)) CPE_ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(STAGE)
 ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
 
-.PHONY: eco-drops eco-trial eco-rtl eco-design eco-synth eco-database eco-timing eco-gds eco-picture eco-signoff eco-ready
-
-eco-drops:
-	@$(MAKE) --no-print-directory eco-signoff $(DROPS)
+.PHONY: eco-trial eco-rtl eco-design eco-synth eco-database eco-timing eco-gds eco-picture eco-signoff eco-ready
 
 eco-trial:
 	@$(MAKE) --no-print-directory eco-signoff $(TRIAL)

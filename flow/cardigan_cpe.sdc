@@ -13,7 +13,21 @@ if {[info exists ::cpe_sdc_mode]} {
 }
 
 # Clock
-set period [dict get {func 1000 shift 5000 flow 1000} $mode]
+# The functional period is the speed grade's: 1000 ps for the 1.0 GHz grade
+# and 833 ps for the 1.2 GHz grade. Each sign-off configuration gives it to
+# its func mode as CPE_PERIOD, and the flow from the environment. Shift runs
+# at 5 ns in both grades.
+if {[info exists ::CPE_PERIOD]} {
+  set func_period $::CPE_PERIOD
+} elseif {[info exists ::env(CPE_PERIOD)]} {
+  set func_period $::env(CPE_PERIOD)
+} else {
+  set func_period 1000
+}
+if {$func_period ni {1000 833}} {
+  error "CPE_PERIOD is $func_period ps, not a speed grade's period (1000 or 833)"
+}
+set period [dict get [list func $func_period shift 5000 flow $func_period] $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -87,9 +101,10 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Flow only
 # scan_en is free here so that the shift paths are timed, but it changes
-# only between shift and capture, one shift period (5 cycles) ahead. Its
-# paths to SE and to the clock gates get that period, so that repair does
-# not fight a 15,000-pin net at 1 GHz. The sign-off shift mode times the
+# only between shift and capture, one shift period ahead (5 ns: 5 cycles at
+# 1.0 GHz, 6 at 1.2 GHz). Its paths to SE and to the clock gates get five
+# cycles in both grades, so that repair does not fight a 15,000-pin net at
+# the functional period. The sign-off shift mode times the
 # same paths at the 5 ns period itself, which shows that the five cycles
 # hold.
 if {$mode eq "flow"} {

@@ -15,7 +15,8 @@ export VERILOG_FILES ?= $(CPE_PACKAGES) \
                         $(filter-out $(CPE_PACKAGES),$(sort $(wildcard $(CPE_ROOT)/rtl/*.sv)))
 export CPE_FLOW_DIR   = $(CPE_ROOT)/flow
 export SDC_FILE       = $(CPE_ROOT)/flow/cardigan_cpe_flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The speed grade's period in ps, from the Makefile (CPE_PERIOD, 1000 or 833)
+export ABC_CLOCK_PERIOD_IN_PS = $(or $(CPE_PERIOD),1000)
 
 # SRAM views
 # Both macros have a typical view only, which the SDC derates by 10%.

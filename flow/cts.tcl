@@ -27,6 +27,8 @@ foreach {corner pvt} {slow SS fast FF} {
   }
 }
 
+source [file join $flow_dir vt_cap.tcl]
+
 read_db [file join $results placed.odb]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 read_sdc [file join $flow_dir cardigan_cpe_flow.sdc]
@@ -644,8 +646,15 @@ report_corners 7_cts_before_repair
 # Repair
 # Setup at SS, hold at both corners with a few ps in hand for the
 # difference between estimated and extracted wires.
-repair_timing -setup -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# CPE_CTS_REPAIR=0 leaves the tree as built, for a study of a placement that
+# is far from closure, where the repair would run for hours.
+if {![info exists ::env(CPE_CTS_REPAIR)] || $::env(CPE_CTS_REPAIR)} {
+  repair_timing -setup -skip_pin_swap -verbose
+  hold_slvt_cap cts
+  repair_timing -hold -hold_margin 5 -verbose
+} else {
+  puts "cts: no repair after the tree (CPE_CTS_REPAIR=0)"
+}
 
 # Legal placement, tree cells and repair buffers included
 detailed_placement

@@ -28,6 +28,7 @@ read_db [file join $results 9_route.odb]
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set ::clock_tree_built 1
+source [file join $flow_dir vt_cap.tcl]
 read_sdc [file join $flow_dir cardigan_cpe_flow.sdc]
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
@@ -196,6 +197,7 @@ if {!$incremental} {
 # where the flow read them just under 320.
 repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing -setup -skip_pin_swap -verbose
+hold_slvt_cap eco
 repair_timing -hold -hold_margin 8 -verbose
 
 # Only new and resized cells move in legalisation.

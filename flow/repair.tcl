@@ -10,6 +10,7 @@ buffer_ports
 # reads a few long nets slower than the flow's estimates.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -skip_pin_swap
+hold_slvt_cap repair
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 

@@ -30,6 +30,7 @@ foreach {corner pvt} {slow SS fast FF} {
 read_db [file join $results [dict get {global 7_cts detail 8_global_route} $step].odb]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set ::clock_tree_built 1
+source [file join $flow_dir vt_cap.tcl]
 read_sdc [file join $flow_dir cardigan_cpe_flow.sdc]
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
@@ -78,6 +79,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -skip_pin_swap -verbose
+  hold_slvt_cap global_route
   repair_timing -hold -hold_margin 5 -verbose
   detailed_placement
   check_placement -verbose

@@ -25,6 +25,8 @@ foreach macro $sram_masters {
   read_liberty [file join $lib_dir $macro.lib]
 }
 
+source [file join $flow_dir vt_cap.tcl]
+
 proc read_physical_views {} {
   global platform_dir vt_tags sram_masters
   read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]

@@ -228,3 +228,25 @@ something has a record beside this table.
      - 142,306 (55 spares used in the change)
      - 43,025
      - release_1.2.1.rst, eco_drops.rst
+   * - release 1.3 function, RTL sign-off groups
+     - ``40e9f16``
+     - RTL: lock, design, bench, coverage, mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function_1.3.rst
+   * - 1.2 GHz study (833 ps), release floorplan
+     - ``7f24af0``
+     - clock tree, no repair after it
+     - -23.0 placed (ideal clocks); -250.9 on the tree
+     - -4,566.9 placed; -63,730.6 on the tree
+     - -93.0 (FF, tree, no repair)
+     - not routed
+     - not routed
+     - 130,362 placed (122,008 synthesized)
+     - 43,025
+     - speed_grade_study.rst

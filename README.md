@@ -8,7 +8,13 @@ port, and four predictor lanes run an order-8 complex NLMS update on each of
 256 tap streams and forecast them one to four sounding periods ahead. The
 forecasts leave on a 64-bit AXI4-Stream. The block is one flat ASAP7
 partition, `cardigan_cpe`, clocked at 1.0 GHz, with nine SRAM macros, on a
-frozen outline of 250.614 x 179.010 um.
+frozen outline of 250.614 x 179.010 um. A 1.2 GHz grade of the same block,
+release 1.3, is in progress on the main branch.
+
+The signed-off release is 1.2.1 (commit `a2c6c1a`, sign-off run at `824b65a`,
+`runs/release_1.2.1.rst`): SIGNOFF PASS on its base and on its metal change.
+The main branch holds the function of release 1.3 and a timing study at
+833 ps. Its layout follows with the speed grade and is not signed off.
 
 <img src="doc/routed.png" alt="Routed layout" width="560">
 
@@ -17,6 +23,98 @@ routed-picture`: the eight bank macros stand in pairs on the north and
 south edges, the delay-line macro on the west edge, and the dark vertical
 stripes are the M7 supply straps of the free bands between the bands
 reserved for the SoC.
+
+## Main branch: release 1.3 in progress
+
+Release 1.3 is the block's 1.2 GHz grade on a new mask set, with the same
+outline, pins and function as release 1.2.1 (plan, section Speed grade at
+1.2 GHz). Its function has landed; its timing closure has not. The figures
+of this section come from the function's sign-off groups on the tree of
+commit `40e9f16` and from `make study` with the flow inputs of commit
+`7f24af0`, read by the study scripts of the commit that adds
+`runs/speed_grade_study.rst`.
+
+- The drop rule of the command queue and `DROPS` at `READ_REG` address 0x7,
+  made in metal in release 1.2.1, are now in the RTL (`rtl/cpe_ingress.sv`),
+  the model, the `drops` case and the bench, as the interface document
+  states them (section Configuration packets). The window counts and
+  `DROPS` are binary counts on scan flops behind their own clock gates.
+- `REVISION` reads `0x0_0001_0300`: major 1, minor 3, metal revision 0, with
+  every revision tie a `TIELOx1` beside a spare `TIEHIx1`. The interface
+  document lists the value of every release; 1.3 is the first mask set with
+  the drop rule in its base layers (review item R13-4).
+- `tb/cpe_tb.sv` equals release 1.2.1's patched bench, and `tests/cases/`
+  its patched vectors but for the `REVISION` reply of `clear_readback`
+  (`runs/function_1.3.rst` shows the diff). That bench and its vectors are
+  the ones the speed work keeps.
+- The limits of the 1.2 GHz grade are in
+  `signoff/cardigan_cpe_1g2.limits.toml`, with their configuration
+  `signoff/cardigan_cpe_1g2.toml` (`func` at 833 ps), and the 1.0 GHz limits
+  gained a goal of at most 52.0 mW on `power_mw`. The SDC takes the
+  functional period from the configuration, and the flow from
+  `CPE_PERIOD=1000` or `833`.
+
+`signoff run signoff/cardigan_cpe.toml --only lock,design,bench,coverage,mutants`
+on the new RTL (`runs/function_1.3.rst`):
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PARTIAL cardigan_cpe (not signed off): 5 passed
+
+| Figure | Bar | Release 1.3 RTL |
+|---|---|---|
+| Bench runs | all pass | 12 of 12 |
+| Throughput | 24 cycles per update | 24.0 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.01% of branches |
+| Mutants | 85% of all, 70% of control | 26 of 30 (two more equivalent), 17 of 20; two mutants in the new logic, both caught, and release 1.2's seven survivors |
+
+### Timing study at 833 ps
+
+`make study` synthesizes the new RTL at 833 ps, places it on the release
+floorplan with scan, clock gates, OCV and uncertainty, repairs with SLVT
+open, builds the release clock tree on that placement without repair after
+it, and reads the result (`runs/speed_grade_study.rst`). Nothing for timing
+changed from it.
+
+<img src="doc/speed_grade_placed.png" alt="Placement at 833 ps" width="560">
+
+| Figure (SS unless named) | Study at 833 ps | Bar |
+|---|---|---|
+| Synthesized cells | 122,008 | 150,000 |
+| Setup WNS, TNS after placement (ideal clocks) | -23.0 ps, -4,566.9 ps (580 endpoints) | 0 |
+| SLVT share after placement, after the tree | 2.82%, 3.05% | 28% |
+| Skew over all sinks, SS, TT, FF | 135.1, 105.6, 75.0 ps (registers alone 67.3 ps at SS) | 80 ps |
+| Port register spread, SS, TT, FF (own estimate) | 20.3, 16.1, 14.0 ps | 41.7 ps, working bar 35 ps |
+| Setup WNS after the tree, no repair | -250.9 ps (1,668 endpoints) | 0 |
+
+| Class | Placed worst | Tree worst, failing endpoints | Lever |
+|---|---|---|---|
+| Stall to its clock gates | +312.8 ps | +56.6 ps, 0 | none needed |
+| Step operand and reduction tree | +477.4 ps | +352.2 ps, 0 | none needed |
+| SRAM read | +281.2 ps | +160.7 ps, 0 | none needed |
+| Transform | -20.0 ps | -250.9 ps, 582 | sizing and replication of the step decision; the gate's clock |
+| Normalization | -22.8 ps | -63.0 ps, 123 | SLVT and sizing (g takes no stage) |
+| `m_axis_tready` | +64.7 ps | -88.3 ps, 2 | the egress gate's place in the tree |
+| Reset to its regions | +265.1 ps | +100.8 ps, 0 | none needed |
+| Lane passes | -20.2 ps | -87.4 ps, 676 | a stage from the U products to the bank write |
+| Other port paths | +28.3 ps | -170.5 ps, 3 | placement of the ingress |
+| Other (tap selection, reduction) | -23.0 ps | -170.5 ps, 282 | a stage in tap selection |
+
+After the tree every path worse than -87.5 ps ends at a clock gate's
+enable (59 endpoints): the gates' clock arrives 150 to 200 ps before their
+registers'. The skew bar is missed by lane 3's two bank clocks, which the
+tree stage hung on a late net. The spares stage placed 49 groups, not 48,
+on both the study's placement and the 1.0 GHz placement of the new RTL
+(open items below).
+
+`make signoff` on the main branch builds the new RTL on the release 1.2 flow
+at 1.0 GHz and signs it off with `signoff/cardigan_cpe.toml`. That layout is
+not a release: it stands until the speed grade replaces it. The CI run of
+commit `7f24af0` placed it at 1.0 GHz with setup WNS -3.7 ps and TNS
+-21.9 ps at SS (ideal clocks); no full run of it is recorded yet.
 
 ## Release 1.2.1
 
@@ -42,10 +140,11 @@ stay as they are (`runs/eco_drops.rst`).
   added, moved, resized or removed. 18 existing nets and 52 new ones were
   routed again with every other wire held.
 - Masks: M1, M2, M3, M4, V1, V2 and V3 change. Every other layer is held
-  by the `[frozen]` table of `signoff/cardigan_cpe_drops.toml` and unchanged.
+  by the `[frozen]` table of `signoff/cardigan_cpe_drops.toml` (at the
+  release's commit) and unchanged.
 
-`make signoff SIGNOFF_FLAGS=--record` rebuilds the 1.2 base and the change
-from the checkout and signs off both, each with its own configuration, and
+At the release's commit, `make signoff SIGNOFF_FLAGS=--record` rebuilds the
+1.2 base and the change from the checkout and signs off both, each with its own configuration, and
 runs the own checks and views on both databases:
 
     SIGNOFF PASS cardigan_cpe: 29 passed; not applicable: frozen, antenna, levels, faults, record
@@ -202,13 +301,14 @@ To rebuild a release, check out its commit in a clean clone beside the
 locked limits, make `build/` an empty folder and run `make signoff`:
 `f1b40b5` for release 1.0, `9db0107` for release 1.1, `ab7d789` for
 release 1.2 and `a2c6c1a` for release 1.2.1, which rebuilds the 1.2 base
-and then the metal change on it (`build/eco_drops/`). Each release's
+and then the metal change on it (`build/eco_drops/`). The main branch's
+`make signoff` builds the release 1.3 RTL at 1.0 GHz, which is no release. Each release's
 figures repeat at the thread counts of its Makefile. The ECO stage's detailed route takes about 24 GB, so no second
 route should run beside it on a 48 GB machine.
 
 The hand-off views are rebuilt with `make views` (part of `make signoff`)
-into `build/cardigan_cpe/final/views/`, and those of release 1.2.1 into
-`build/eco_drops/views/`: GDS, abstract LEF, gate netlists with
+into `build/cardigan_cpe/final/views/` (at release 1.2.1's commit, those of
+its change into `build/eco_drops/views/`): GDS, abstract LEF, gate netlists with
 and without supplies, SPEF, Liberty timing models at SS, TT and FF, and the
 SDC of each mode. No view is committed. `doc/integration.rst` describes them
 for the SoC.
@@ -267,8 +367,27 @@ lanes would double the slot to 48 cycles. Where the synthesized cells go
 
 ## Open items and what was not checked
 
-Nothing is open: the tree has no `signoff/pending` or `tb/pending` list.
-What the checks leave out, and the weaknesses that stay:
+Release 1.2.1 has nothing open. On the main branch, `signoff/pending` lists
+one own check, `spares`, for the layout of the release 1.3 RTL at 1.0 GHz:
+the spares stage places 49 groups there, not the plan's 48, and 177 logic
+cells lie up to 45.7 um from a complete group against the 35 um of the
+plan, since the stage's site rule follows the placement. The speed grade
+chooses the spares' sites, kinds and Vt (review item R13-2). There is no
+`tb/pending` list. What the checks leave out, and the weaknesses that stay:
+
+- Release 1.3's timing at 833 ps is read only in the study: placement and
+  a clock tree without repair after it, placement parasitics, no routing
+  (`runs/speed_grade_study.rst`). Nothing of the 1.2 GHz configuration ran
+  beyond its early sign-off on the study's placement.
+- On the study's tree the skew misses its 80 ps bar at SS (135.1 ps) and TT
+  (105.6 ps), because the tree stage hung lane 3's two bank clock gates on a
+  late net; the registers alone spread 67.3 ps at SS.
+- The port register spread at the first tree is the study's own estimate
+  (`flow/study_ports.tcl`), which read release 1.2's tree within 1 ps of
+  sign-off's port skew on the routed database; sign-off itself reads port
+  skew only on a routed database.
+- The RTL's drop rule and release 1.2.1's spare-gate form were compared
+  through the bench alone, which is the same for both, not by a proof.
 
 - All power and IR figures rest on the SRAMs' abstract, typical-only views,
   which charge every clock edge the same energy whether or not the macro is
@@ -360,10 +479,10 @@ What the checks leave out, and the weaknesses that stay:
 | `model/` | the bit-exact reference model and the generators of the tables and the bench vectors |
 | `tb/` | the self-checking testbench and its test plan |
 | `tests/cases/` | bench vectors, generated by `model/gen_cases.py` |
-| `flow/` | constraints by mode, ORFS synthesis settings and the own Tcl stages, the spares stage among them |
-| `eco/` | metal-only changes: release 1.2.1's patch and gate edits, the trial's edit, the patch, route and splice script, the timing and picture scripts, and their make targets |
+| `flow/` | constraints by mode and grade, ORFS synthesis settings and the own Tcl stages, the spares stage and the SLVT cap among them, and the 1.2 GHz study's scripts (`study.mk`) |
+| `eco/` | metal-only changes: the trial's patch and edit, the patch, route and splice script, the timing and picture scripts, and their make targets (release 1.2.1's patch and gate edits are at its commit) |
 | `scripts/` | the project's own checks (floorplan, scan shift, reset, clock gating, macro clocks, spares, Vt, utilization, skew, M7 tracks, views, pin and cell tables) and their damaged inputs, the power tables (`power_table.py`), the spare table (`spare_table.tcl`) and the decap figure (`decap_charge.tcl`) |
-| `signoff/` | sign-off configurations of the base, of release 1.2.1's change and of the trial, the locked limits and, while anything is open, the pending list |
+| `signoff/` | sign-off configurations of the 1.0 GHz and 1.2 GHz grades (with their shared part) and of the trial, the locked limits of both grades and, while anything is open, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, pin, cell and spare tables, review table, layout pictures |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
@@ -388,11 +507,11 @@ flow through detailed placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
-and the macro clock check with its damaged RTL, then the design and bench
-groups of `signoff/cardigan_cpe_drops.toml` on release 1.2.1's patched copy
-(about 40 s more). Through `.ci/run` on a clean clone it took 947 s for
-release 1.2.1, 869 s for release 1.2 with the release run's checks beside
-it, and 1,018 s for release 1.1 with nothing beside it.
+and the macro clock check with its damaged RTL; it also validates the 1.2 GHz
+configuration. Through `.ci/run` on a clean clone it took 1,045 s for the
+function of release 1.3, 947 s for release 1.2.1, 869 s for release 1.2
+with the release run's checks beside it, and 1,018 s for release 1.1 with
+nothing beside it.
 
 CI does not run the clock tree, routing, the ECO, the GDS, the views, the
 other sign-off groups (rtl, gatesim, equiv, lvs, drc, timing, electrical,
@@ -403,29 +522,28 @@ only in
 
 which rebuilds every result from the checkout (synthesis, floorplan, grid,
 scan, placement, clock tree, routing, ECO, finishing, GDS, the hand-off views
-and the routed picture), then release 1.2.1's metal change on that base
-(patch, synthesis of the patched RTL, patch, route and splice steps,
-extraction, slack through the changed nets, GDS and picture), and runs
-`signoff run` on all groups in both modes at every corner for both
-configurations, side by side, with the own checks of `scripts/checks.mk`
-and each of them on a damaged copy, which must fail, on both databases and
-the change's views. A miss of an
-own check counts as open only where `signoff/pending` lists it. The release
-1.2.1 run took 142 minutes for the base's flow and 83 minutes for the rest
-(`runs/release_1.2.1.rst`); the release 1.2 run took 5,803 s up to the out-of-memory stop and 4,907 s after its
-restart, the release 1.1 run 12,003 s (3 h 20 min) with other runs beside
-it, and release 1.0's alone 8,090 s. `make signoff SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`.
+and the routed picture) at 1.0 GHz, and runs `signoff run` on all groups in
+both modes at every corner, with the own checks of `scripts/checks.mk` and
+each of them on a damaged copy, which must fail. A miss of an own check
+counts as open only where `signoff/pending` lists it. At release 1.2.1's
+commit it also builds and signs off that release's metal change; that run
+took 142 minutes for the base's flow and 83 minutes for the rest
+(`runs/release_1.2.1.rst`). The release 1.2 run took 5,803 s up to the
+out-of-memory stop and 4,907 s after its restart, the release 1.1 run
+12,003 s (3 h 20 min) with other runs beside it, and release 1.0's alone
+8,090 s. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 Stage targets: `make synth`, `spares`, `place`, `cts`, `global_route`, `route`,
 `eco`, `finish`, `gds`, `views`, `checks`, `checks-bad`, `pins`, `cells`,
-`spares-table`. `make eco-drops` builds release 1.2.1's change on the
-base's final database into `build/eco_drops` and signs it off with
-`signoff/cardigan_cpe_drops.toml` (`runs/eco_drops.rst`); `ECO_BASE=FOLDER`
-starts it from another final folder. `make eco-picture` draws its changed
-nets, and `scripts/gds_digest.py A.gds B.gds` compares two GDS streams
-without their dates. `make eco-trial` applies the trial metal change and
-signs it off with `signoff/cardigan_cpe_eco.toml` (`runs/eco_trial.rst`).
+`spares-table`. `make eco-trial` applies the trial metal change to the
+final database and signs it off with `signoff/cardigan_cpe_eco.toml`
+(`runs/eco_trial.rst`); `ECO_BASE=FOLDER` starts it from another final
+folder, `make eco-picture` draws its changed nets, and
+`scripts/gds_digest.py A.gds B.gds` compares two GDS streams without their
+dates. `CPE_PERIOD=833` runs any stage at the 1.2 GHz grade's period and
+`CPE_VT="L R SL"` opens SLVT to repair, held to 27% of the cells by
+`flow/vt_cap.tcl` (the specification allows 28%). `make study` builds and
+reads the 1.2 GHz study into `build/study` (`runs/speed_grade_study.rst`).
 Each stage keeps its database under `build/flow/run` and reruns only when
 the content of its inputs changes. `python3 model/cpe_model.py --self-test`
 checks the model, `python3 model/gen_cases.py` regenerates the vectors,

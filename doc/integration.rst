@@ -278,7 +278,9 @@ Revision and spare cells
 revision bit is a tie cell of its own, ``u_ingress/g_metal_revision[N].g_low.u_tie``,
 with a spare tie of the other value, ``spare_revision_tie_N``, within 2 um.
 A metal-only change flips a bit by moving the bit's load from one tie to
-the other, so software can tell the metal revisions apart.
+the other, so software can tell the metal revisions apart. Release 1.3, a
+new mask set with the drop rule of release 1.2.1 in its base layers, reads
+``0x0_0001_0300``; the interface document lists every release's value.
 
 The block carries 48 spare groups (``spare_g00`` to ``spare_g47``), 2,208
 cells with an area of 308.6 um^2. Each group has 30 gates, ``BUFx2``,

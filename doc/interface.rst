@@ -187,12 +187,17 @@ connection. Every release reads a value of its own.
 ==========  ===========================  ==================  ==================
 Release     Mask set                     Drop rule           ``REVISION``
 ==========  ===========================  ==================  ==================
+1.0         1.0                          none                none, 0x6 reads 0
+1.1         1.1                          none                none, 0x6 reads 0
 1.2         1.2, metal revision 0        none                ``0x0_0001_0200``
 1.2.1       1.2, metal revision 1        in metal            ``0x0_0001_0201``
 1.3         1.3, metal revision 0        in the base layers  ``0x0_0001_0300``
 ==========  ===========================  ==================  ==================
 
-Release 1.3 is the first mask set with the drop rule in its base layers. A
+Releases 1.0 and 1.1 have no ``REVISION`` register: address 0x6 is
+reserved there and reads zero, so software tells them apart from later
+releases by that zero. Release 1.3 is the first mask set with the drop rule
+in its base layers. A
 later metal-only change on the 1.3 mask set reads ``0x0_0001_0301`` and up,
 so it never reads like a part of the 1.2 mask set.
 

@@ -250,3 +250,14 @@ something has a record beside this table.
      - 130,362 placed (122,008 synthesized)
      - 43,025
      - speed_grade_study.rst
+   * - release 1.3 RTL on the release 1.2 flow at 1.0 GHz
+     - ``7f24af0``
+     - GDS, views, SIGNOFF FAIL (slack, routing), own checks
+     - -2.1 (1 endpoint, sign-off)
+     - -2.1
+     - +7.1 (FF, sign-off)
+     - 0
+     - 1 (M6 spacing, sign-off and router)
+     - 142,269
+     - 43,025
+     - main_1.3_1g0.rst

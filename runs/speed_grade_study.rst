@@ -110,6 +110,33 @@ so the estimate tracks sign-off within 1 ps. The widest register is
 ``u_egress/stall_request`` at every corner, as in release 1.2.1, and all
 three corners are under the working bar of 35 ps (review item R13-3).
 
+From ``make study``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 19 s
+   PASS  exceptions   3 of 3 items passed, 114 s
+   PASS  constrained  19 of 19 items passed, 115 s
+   PASS  sdc          20 of 20 items passed, 115 s
+   SIGNOFF PARTIAL cardigan_cpe_1g2 (not signed off): 5 passed; not run: design, bench, ...
+   placed: ok   SLVT 3671 of 130362 cells (2.82%), LVT 66407, RVT 60284, SRAM Vt 0; ...
+   7_cts: ok   SLVT 4095 of 134351 cells (3.05%), LVT 69886, RVT 60370, SRAM Vt 0; ...
+   FAIL slow skew 135.1 ps over 14565 sinks (...), insertion delay mean 445.1 ps, earliest 420.0 ps
+        at g_lane[1].u_lane/u_multiplier/a_re[16]$_DFF_P_/CLK, latest 555.1 ps at
+        g_lane[3].u_lane/g_macro[0].u_history/u_macro/clk, limit 80 ps
+   ok   fast skew 75.0 ps over 14565 sinks (...)
+   FAIL typical skew 105.6 ps over 14565 sinks (...)
+   study_ports: SS 187 port registers, mean of all registers 416.5 ps, of the port registers 407.9 ps,
+        widest 20.3 ps at u_egress/stall_request$_SDFF_PP0_/CLK (436.7 ps)
+   study_ports: TT 187 port registers, ..., widest 16.1 ps at u_egress/stall_request$_SDFF_PP0_/CLK (322.4 ps)
+   study_ports: FF 187 port registers, ..., widest 14.0 ps at u_egress/stall_request$_SDFF_PP0_/CLK (257.5 ps)
+
+The comparison on release 1.2's tree ran ``flow/study_ports.tcl`` with
+``CPE_PERIOD=1000``, ``CPE_VT="L R"`` and ``CPE_STUDY_DB`` on that run's
+``7_cts.odb``. The 1.0 GHz run of the new RTL (``runs/main_1.3_1g0.rst``)
+counts 187 port registers in sign-off too.
+
 Setup and hold after the tree are before any repair. At 1.0 GHz the same
 stage read -132.6 ps before its repair and -8.1 ps after it (release 1.2.1
 run), so these figures show the work for the repair steps, not where the

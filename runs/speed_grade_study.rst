@@ -60,7 +60,11 @@ early sign-off, 1.2 GHz configuration  PARTIAL, 5 passed
 =====================================  ==============================  =========
 
 Repair swapped 3,928 cells to another Vt and upsized 741, inserted 574
-buffers and cloned 34 gates. The placed timing is with ideal clocks and
+buffers and cloned 34 gates. The tree stage's 424 new SLVT cells are all
+dummy loads that the tree builder adds to balance its branches
+(``clkload*``, 367 ``INV`` and 57 ``CKINVDC``): with SLVT loaded it takes
+them in SLVT, where they only leak. The speed grade should keep SLVT from
+the tree. The placed timing is with ideal clocks and
 placement parasitics. The early sign-off passed lock, placement (taps),
 sdc, constrained and exceptions: the SDC gives ``func`` 833 ps from the
 configuration and meets the 1.2 GHz limits in both modes at every corner.

@@ -523,8 +523,8 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
 and the macro clock check with its damaged RTL; it also validates the 1.2 GHz
-configuration. Through `.ci/run` on a clean clone it took 980 s at commit
-`f95122f` (the function of release 1.3 and the study), 947 s for release 1.2.1, 869 s for release 1.2
+configuration. Through `.ci/run` on a clean clone it took 829 s at commit
+`dba6cd8` (the function of release 1.3 and the study), 947 s for release 1.2.1, 869 s for release 1.2
 with the release run's checks beside it, and 1,018 s for release 1.1 with
 nothing beside it.
 

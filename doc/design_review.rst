@@ -351,8 +351,9 @@ Release 1.3
 
 The plan of release 1.3 (the drop rule and ``DROPS`` in the RTL of a new mask
 set, then the 1.2 GHz grade on the same outline and pins) was read for
-faults. The row below is the one that the function of release 1.3 answers;
-the speed grade's rows follow with its timing work.
+faults. The function of release 1.3 answers R13-4, and the update stage of
+the speed grade answers R13-1. The speed grade's other rows follow with its
+timing work.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +364,29 @@ the speed grade's rows follow with its timing work.
      - Severity
      - Fix
      - Covered by
+   * - R13-1
+     - A register on a path between the lanes and the spine moves an issue
+       cycle. One on g puts U at 12 and 13, onto the F3 of the slot before,
+       and one on the forecast return makes R = 10, where F4 meets the P of
+       the slot two later. The one register that the table allows, in the
+       lane between the U products and the bank write, moves the write from
+       edge 16 to 17. A write left at edge 16 stores position 1's old
+       weight, which loads at that same edge, and a readback window that
+       ends three edges before the write lets a readback take the bank in
+       the write's cycle.
+     - high
+     - No stage between the lanes and the spine, whose paths are closed by
+       replication, sizing and placement. At four lanes the update stage
+       splits the weight adder at bit 10. The write edge, the sequencer's
+       readback window and the lane's assertions all follow one schedule
+       function, which puts the write at edge 17. The two-lane build has no
+       stage and keeps edge 20.
+     - The twelve locked runs with the reservation assertions
+       (``one_issue``, ``one_level1``, ``one_level2``), the loop assertions
+       (``write_in_time``, ``weights_final``) and ``readback_after_write``
+       on. Copies with the write left at edge 16 or moved one edge late
+       fail all twelve runs, and one with the readback window three edges
+       short fails six.
    * - R13-4
      - Release 1.2.1's vectors, kept for the new mask set, would hold
        ``REVISION`` at ``0x0_0001_0201`` for a part whose drop rule is

@@ -347,11 +347,12 @@ g before its shift, the carry-save pair added                   9               
 g at the spine                                                  10              12
 U operands, g straight from the spine                           11, 12          13 to 16
 U products                                                      13, 14          15 to 18
-new weights                                                     14, 15          16 to 19
+selected weight and low half of the update in the update stage  14, 15          none
+new weights                                                     15, 16          16 to 19
 new innovation power P'                                         12              14
 history shift, lane 0 takes h                                   13              17
 spare fields for the write in the lanes                         14              18
-history and weight bank write                                   16              20
+history and weight bank write                                   17              20
 ==============================================================  ==============  ==============
 
 ==============================================================  ==============  ==============
@@ -370,8 +371,23 @@ forecast beat 1 (F3, F4) in the output register                 54              
 
 Each forecast round trip repeats the F1 steps R cycles later. A beat enters
 the egress FIFO one edge after the output register and reaches
-``m_axis_tdata`` one edge after that at the earliest. The RTL asserts that
-every write-back comes within 20 active (not stalled) cycles of its read.
+``m_axis_tdata`` one edge after that at the earliest.
+
+At four lanes the weight update has a register of its own, the update
+stage. The adder for ``w + rnd(g x, 12)`` is split at bit 10. The tag
+decode, the weight select, the rounding and the low ten bits come before
+the register, and the high bits, the saturation and the weight register's
+load select after it. This splits the path from the product register to
+the weights into two parts of about equal depth for the 1.2 GHz grade, and
+it moves the new weights and the bank write one edge later. No issue cycle,
+adder level or output cycle moves, because the stage is inside the lane and
+the F1 operands load at edges 19 and 20, after both new weights. At two
+lanes the write already lands at edge 20, so that build has no update
+stage.
+
+The RTL asserts that every write-back lands at its edge in the table, within
+20 active (not stalled) cycles of its read, and after the last weight update
+of its slot.
 
 Each lane holds a slot in one of two register sets, because a slot's
 forecasts still run when the next slot reads its banks. Each set steps
@@ -396,8 +412,8 @@ register, which keeps taking commands from the queue during a stall.
 * A stream's clear flag is read and cleared when its slot is decided, and
   restored at edge 3 if the stream is not valid after the slot.
 * A register or bank readback issues once every slot of the blocks ahead of
-  it has been decided, no slot is still before its write edge, and the reply
-  register is free.
+  it has been decided, no slot is still before its write edge (edge 17 at
+  four lanes, 20 at two), and the reply register is free.
 * A reply is pushed after the forecast beats that were still due when it
   issued, and a forecast beat due in the same cycle goes first.
 * A bank number of 2 x LANES or more, and a weight read with a clear pending,
@@ -405,9 +421,13 @@ register, which keeps taking commands from the queue during a stall.
 
 A readback issued at edge a requests its lane at a+1 and reads the bank at
 a+2. The word reaches the lane's readback register at a+3 and the reply
-register at a+4. Since a readback takes its bank only while no slot is
-before its write, bank conflicts never arise, and the schedule never waits
-for a readback inside a block.
+register at a+4. The sequencer holds a readback while any slot lies between
+its decision and its write edge, so this window moves with the write edge,
+and the bank read at a+2 comes at least three edges after the write of any
+slot ahead. The lanes assert that no readback reads a bank before a slot's
+write. Since a readback takes its bank only while no slot is before its
+write, bank conflicts never arise, and the schedule never waits for a
+readback inside a block.
 
 Stall
 -----
@@ -477,16 +497,27 @@ enable includes the stall, except the stall-exempt registers listed in
 `Stall`_. Its test enable is ``scan_en``, so every flop
 shifts in scan mode. At least 85% of the flops are behind gates.
 
+A gate's clock leads its registers, so at 833 ps the longest enables are
+shortened without moving the cycle in which a gate opens. The decodes of
+the transform's counters and of the ingress's beat count come from
+registers loaded with the counters, the tap list ranks the next bin a cycle
+ahead in registers held by the stall, and the egress output register's
+enable takes ``m_axis_tready`` in its last cell, the FIFO state from two
+registers loaded with its next count. Port terms, skid buffer terms, the
+stall and the reset enter last. Each changed enable is asserted equal to
+its direct form in every cycle after the first reset (R13-6, R13-7).
+
 Macro clocking
 --------------
 
 Each SRAM clock pin has a clock gate of its own inside the macro's wrapper.
 A bank's gate is opened by the bank's chip enable, so the bank is clocked
 only in the cycles in which it is read or written: the slot read at edge 0
-and the write-back at edge 16 of each slot, a readback, and the 256 writes of
-the zero sweep after reset. The delay line has one gate on each port, opened
-by that port's enable. Both enables are the transform's step, so the line is
-clocked only when the transform advances.
+and the write-back at edge 17 of each slot (edge 20 at two lanes), a
+readback, and the 256 writes of the zero sweep after reset. The delay line
+has one gate on each port, opened by that port's enable. Both enables are
+the transform's step, so the line is clocked only when the transform
+advances.
 
 ==================  ===========  ============================  =================
 Macro               Clock pin    Gate enable                   Cycles at full load
@@ -602,9 +633,13 @@ Stream state
     bounded by the clamp of q at 65535 and fits its 16 bits exactly.
 
 Write-back loop
-    The write lands at edge 16 of the 20-cycle bound, and the four spare
-    cycles stay unused. At two lanes the P and U passes are two cycles
-    longer each, so the write lands exactly at edge 20.
+    At four lanes the write lands at edge 17 of the 20-cycle bound. The
+    loop alone would allow edge 16, and the one edge more is the update
+    stage. The three spare cycles stay unused, because a register on a
+    path between the lanes and the spine would move an issue cycle of the
+    reservation table. At two lanes the P and U passes are two cycles
+    longer each, so the write lands exactly at edge 20 and there is no
+    update stage.
 
 Bank words
     At four lanes a history word holds two 24-bit samples and a 16-bit spare
@@ -737,40 +772,40 @@ logic change of about 30 gates with up to eight flops in one unit (the
 front end's command path and the readback path included), a clock gate's
 enable, or a timing fix with a buffer, a stronger driver or a delay cell.
 
-================  =========  =====  ===========
-Spare cell        Per group  Total  Area (um^2)
-================  =========  =====  ===========
-``INVx2``         4          192    11.2
-``NAND2x1``       4          192    16.8
-``NOR2x1``        4          192    16.8
-``AND2x2``        2          96     8.4
-``OR2x2``         2          96     8.4
-``XOR2x1``        2          96     16.8
-``XNOR2x1``       2          96     16.8
-``AOI22x1``       2          96     14.0
-``OAI22x1``       2          96     14.0
-``AO22x1``        2          96     12.6
-``AOI21x1``       2          96     11.2
-``OAI21x1``       2          96     11.2
-``BUFx2``         1          48     3.5
-``BUFx6f``        1          48     7.0
-``INVx4``         1          48     4.2
-``HB4xp67``       1          48     4.9
-``DFFHQNx1``      8          384    112.0
-``ICGx1``         1          48     12.6
-``TIELOx1``       2          96     4.2
-``TIEHIx1``       1          48     2.1
-Total             46         2,208  308.6
-================  =========  =====  ===========
+================  ==  =========  =====  ===========
+Spare cell        Vt  Per group  Total  Area (um^2)
+================  ==  =========  =====  ===========
+``INVx2``         L   4          192    11.2
+``NAND2x1``       L   4          192    16.8
+``NOR2x1``        L   4          192    16.8
+``AND2x2``        L   2          96     8.4
+``OR2x2``         L   2          96     8.4
+``XOR2x1``        L   2          96     16.8
+``XNOR2x1``       L   2          96     16.8
+``AOI22x1``       L   2          96     14.0
+``OAI22x1``       L   2          96     14.0
+``AO22x1``        L   2          96     12.6
+``AOI21x1``       L   2          96     11.2
+``OAI21x1``       L   2          96     11.2
+``BUFx2``         L   1          48     3.5
+``BUFx6f``        L   1          48     7.0
+``INVx4``         L   1          48     4.2
+``HB4xp67``       R   1          48     4.9
+``DFFHQNx1``      L   8          384    112.0
+``ICGx1``         L   1          48     12.6
+``TIELOx1``       R   2          96     4.2
+``TIEHIx1``       R   1          48     2.1
+Total                 46         2,208  308.6
+================  ==  =========  =====  ===========
 
-All spares are RVT. The groups are spread by the logic they serve. The
-core is cut into squares of 36 um, and each square with 150 logic cells or
-more gets a group at the centre of its cells. A square with more than 4,500
-cells (the lanes and the transform) gets two, one at the centre of each
-half. A group is then moved to the nearest place that is clear of the
-macros by 4 um and of their pin edges by 10 um, so no group stands in a
-lane's channel between its banks or in front of the delay line's pins. As
-placed, every logic cell has a complete group within 35 um.
+The kit is LVT, but for the delay cell and the ties, which stay RVT. The
+groups stand on fixed sites that follow from the floorplan alone. An 8 by
+6 grid is laid over the core with its outer sites 9 um inside the core
+edges, and a site whose group would come within 4 um of a macro, or 10 um
+of its pin edge, moves to the nearest clear point on a 0.25 um grid. So
+every placement of the floorplan gets the same 48 sites, and no group
+stands in a lane's channel between its banks or in front of the delay
+line's pins. Every logic cell has a complete group within 35 um.
 
 The spares are created after tie repair and scan stitching, in the flow's
 spares stage ahead of detailed placement, so no later step rebuilds them.

@@ -50,6 +50,30 @@ module cpe_egress (
   assign pop = load & available & ~reset;
   assign count_next = count + {3'd0, push} - {3'd0, pop};
 
+  // The output register's enable takes m_axis_tready in its last cell. The
+  // FIFO state comes from two registers of its own, loaded with the next
+  // count and valid, so synthesis can't merge the enable with the FIFO read:
+  // a beat waits, and a beat waits with the port idle.
+  logic beat_waiting;
+  logic beat_to_idle_port;
+  logic valid_next;
+  logic output_hold;
+  logic output_enable;
+
+  assign valid_next    = (reset_s1 | reset) ? 1'b0 : (load ? available : m_axis_tvalid);
+  assign output_hold   = beat_to_idle_port | reset_s1 | reset;
+  assign output_enable = (m_axis_tready & beat_waiting) | output_hold;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_waiting      <= 1'b0;
+      beat_to_idle_port <= 1'b0;
+    end else begin
+      beat_waiting      <= count_next != 4'd0;
+      beat_to_idle_port <= ~valid_next & (count_next != 4'd0);
+    end
+  end
+
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic entry_clk;
 
@@ -104,7 +128,7 @@ module cpe_egress (
 
   cpe_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (pop | reset_s1 | reset),
+    .enable      (output_enable),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -134,5 +158,23 @@ module cpe_egress (
 
   no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == 4'(DEPTH)))
     else $error("egress FIFO overflow");
+
+`ifndef SYNTHESIS
+  // Output gate enable against its direct form, from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      output_gate_direct: assert (output_enable == (pop | reset_s1 | reset))
+        else $error("u_output_gate enable differs from pop | reset_s1 | reset");
+    end
+  end
+`endif
 
 endmodule

@@ -128,22 +128,50 @@ module cpe_idft (
   logic advance;
   logic restart;
   logic output_start;
+  logic block_open;
+  logic control_enable;
 
   assign boundary     = index[INPUT] == 6'd63;
   assign start        = boundary & sample_valid & half_ready;
   assign busy         = in_valid | middle_valid | (out_valid & (index[OUTPUT] != 6'd63));
-  assign advance      = ~stall & (receiving ? sample_valid : (start | busy));
   assign restart      = ~stall & ~receiving & ~busy & ~boundary;
-  assign sample_take  = advance & (receiving | start);
-  assign admit        = advance & start;
   assign output_start = advance & (index[OUTPUT] == 6'd63);
+
+  // The gate enables take the counters' decodes from registers loaded with
+  // the counters, so only the sample, a free half, the stall and the reset
+  // come late. The skid buffer runs during the stall, so its terms stay out
+  // of these registers.
+  logic flushing;
+  logic settling;
+  logic at_boundary;
+
+  assign block_open     = receiving | (at_boundary & half_ready);
+  assign advance        = ~stall & (flushing | (sample_valid & block_open));
+  assign sample_take    = ~stall & sample_valid & block_open;
+  assign admit          = ~stall & sample_valid & at_boundary & half_ready;
+  assign control_enable = (~stall & (settling | (sample_valid & block_open))) | reset;
+
+  // next state of the counters and frame flags
+  logic receiving_next;
+  logic in_valid_next;
+  logic middle_valid_next;
+  logic out_valid_next;
+  logic busy_next;
+  logic boundary_next;
+
+  assign receiving_next    = sample_take ? ~sample_last : receiving;
+  assign in_valid_next     = boundary ? start : in_valid;
+  assign middle_valid_next = boundary ? in_valid : (middle_valid & ~output_start);
+  assign out_valid_next    = output_start ? middle_valid : out_valid;
+  assign busy_next         = in_valid_next | middle_valid_next | (out_valid_next & (index[OUTPUT] != 6'd62));
+  assign boundary_next     = index[INPUT] == 6'd62;
 
   // counters and frame state
   logic control_clk;
 
   cpe_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (advance | restart | reset),
+    .enable      (control_enable),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -157,22 +185,20 @@ module cpe_idft (
       in_valid     <= 1'b0;
       middle_valid <= 1'b0;
       out_valid    <= 1'b0;
+      flushing     <= 1'b0;
+      settling     <= 1'b0;
+      at_boundary  <= 1'b1;
     end else begin
       for (int counter = 0; counter < COUNTERS; counter++) begin
         index[counter] <= index[counter] + 6'd1;
       end
-      if (sample_take) begin
-        receiving <= ~sample_last;
-      end
-      if (boundary) begin
-        in_valid     <= start;
-        middle_valid <= in_valid;
-      end else if (output_start) begin
-        middle_valid <= 1'b0;
-      end
-      if (output_start) begin
-        out_valid <= middle_valid;
-      end
+      receiving    <= receiving_next;
+      in_valid     <= in_valid_next;
+      middle_valid <= middle_valid_next;
+      out_valid    <= out_valid_next;
+      flushing     <= ~receiving_next & busy_next;
+      settling     <= ~receiving_next & (busy_next | ~boundary_next);
+      at_boundary  <= boundary_next;
     end
   end
 
@@ -181,21 +207,21 @@ module cpe_idft (
   logic middle_clk;
   logic out_clk;
   logic in_write;
-  logic discard_write;
+  logic in_enable;
 
-  assign in_write      = admit;
-  assign discard_write = sample_take & sample_last & ~sample_good;
+  assign in_write  = admit;
+  assign in_enable = (~stall & sample_valid & ((at_boundary & half_ready) | (receiving & sample_last & ~sample_good))) | reset;
 
   cpe_clock_gate u_in_gate (
     .clk         (clk),
-    .enable      (in_write | discard_write | reset),
+    .enable      (in_enable),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
   );
 
   cpe_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      ((advance & boundary) | reset),
+    .enable      ((advance & at_boundary) | reset),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
@@ -487,5 +513,38 @@ module cpe_idft (
 
   receiving_not_boundary: assert property (@(posedge clk) disable iff (reset) !(receiving && boundary))
     else $error("block still receiving at a frame boundary");
+
+`ifndef SYNTHESIS
+  // Gate enables against their direct form, from the first reset on
+  logic reset_seen;
+  logic advance_direct;
+  logic start_take_direct;
+  logic sample_take_direct;
+
+  assign advance_direct     = ~stall & (receiving ? sample_valid : (start | busy));
+  assign start_take_direct  = advance_direct & start;
+  assign sample_take_direct = advance_direct & (receiving | start);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      control_gate_direct: assert (control_enable == (advance_direct | restart | reset))
+        else $error("u_control_gate enable differs from advance | restart | reset");
+      step_direct: assert (advance == advance_direct)
+        else $error("step of u_step_gate, the delay lines and u_line differs from its direct form");
+      take_direct: assert (sample_take == sample_take_direct && admit == start_take_direct)
+        else $error("sample_take or admit differs from its direct form");
+      in_gate_direct: assert (in_enable == (start_take_direct | (sample_take_direct & sample_last & ~sample_good) | reset))
+        else $error("u_in_gate enable differs from in_write | discard_write | reset");
+      middle_gate_direct: assert (((advance & at_boundary) | reset) == ((advance_direct & boundary) | reset))
+        else $error("u_middle_gate enable differs from (advance & boundary) | reset");
+    end
+  end
+`endif
 
 endmodule

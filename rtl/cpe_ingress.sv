@@ -87,13 +87,21 @@ module cpe_ingress #(
   assign push = s_axis_tvalid & s_axis_tready;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
+  // The port's valid comes from the west pins, so it enters each entry's
+  // enable in the last cell, after the registered ready and write pointer.
+  logic [1:0]  entry_enable;
+
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     logic        entry_clk;
+    logic        entry_open;
     logic [38:0] beat;
+
+    assign entry_open          = s_axis_tready & (skid_write == 1'(entry));
+    assign entry_enable[entry] = (s_axis_tvalid & entry_open) | reset;
 
     cpe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((push & (skid_write == 1'(entry))) | reset),
+      .enable      (entry_enable[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -167,6 +175,8 @@ module cpe_ingress #(
   logic [31:0] discards;
   logic [3:0]  started;
   logic [5:0]  beat_count;
+  logic        first_beat;
+  logic        final_beat;
   logic [4:0]  block_pair;
   logic        block_reselect;
 
@@ -279,11 +289,15 @@ module cpe_ingress #(
   logic        end_reselect;
   logic [31:0] mark_next;
   logic        mark_clk;
+  logic        mark_enable;
 
   assign mark_set     = parse & (opcode == RESELECT);
   assign end_pair     = sample_first ? head_pair : block_pair;
   assign end_reselect = sample_first ? reselect_mark[head_pair] : block_reselect;
   assign mark_write   = mark_set | (take & sample_first) | block_discard;
+  assign mark_enable  = (take & (first_beat | (head_last ^ final_beat)))
+                      | (head_valid & head_config & ~stall & (opcode == RESELECT))
+                      | reset;
 
   always_comb begin
     mark_next = reselect_mark;
@@ -304,7 +318,7 @@ module cpe_ingress #(
 
   cpe_clock_gate u_mark_gate (
     .clk         (clk),
-    .enable      (mark_write | reset),
+    .enable      (mark_enable),
     .test_enable (scan_en),
     .gated_clk   (mark_clk)
   );
@@ -330,11 +344,15 @@ module cpe_ingress #(
   always_ff @(posedge frame_clk) begin
     if (reset) begin
       beat_count     <= 6'd0;
+      first_beat     <= 1'b1;
+      final_beat     <= 1'b0;
       started        <= 4'd0;
       block_pair     <= 5'd0;
       block_reselect <= 1'b0;
     end else begin
       beat_count <= sample_last ? 6'd0 : beat_count + 6'd1;
+      first_beat <= sample_last;
+      final_beat <= ~sample_last & (beat_count == 6'd62);
       if (sample_first) begin
         started        <= started + 4'd1;
         block_pair     <= head_pair;
@@ -346,17 +364,22 @@ module cpe_ingress #(
   // block counters
   logic blocks_clk;
   logic discards_clk;
+  logic blocks_enable;
+  logic discards_enable;
+
+  assign blocks_enable   = (take & head_last & final_beat) | reset;
+  assign discards_enable = (take & (head_last ^ final_beat)) | reset;
 
   cpe_clock_gate u_blocks_gate (
     .clk         (clk),
-    .enable      ((block_end & sample_good) | reset),
+    .enable      (blocks_enable),
     .test_enable (scan_en),
     .gated_clk   (blocks_clk)
   );
 
   cpe_clock_gate u_discards_gate (
     .clk         (clk),
-    .enable      (block_discard | reset),
+    .enable      (discards_enable),
     .test_enable (scan_en),
     .gated_clk   (discards_clk)
   );
@@ -392,13 +415,17 @@ module cpe_ingress #(
   logic       block_seen;
   logic       block_start;
   logic       window_clk;
+  logic       window_enable;
 
-  assign block_start = take & sample_first;
-  assign window_full = kept_window == WINDOW_LIMIT;
+  assign block_start   = take & sample_first;
+  assign window_full   = kept_window == WINDOW_LIMIT;
+  assign window_enable = (take & first_beat)
+                       | (head_valid & head_config & ~stall & command_opcode & queue_room & (first_beat | ~window_full))
+                       | reset;
 
   cpe_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (block_start | queue_push | reset),
+    .enable      (window_enable),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -557,5 +584,31 @@ module cpe_ingress #(
 
   queue_no_overflow: assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_pop && !queue_room))
     else $error("command queue overflow");
+
+`ifndef SYNTHESIS
+  // Gate enables against their direct form, from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      skid_entry_direct: assert (entry_enable == ({push & skid_write, push & ~skid_write} | {2{reset}}))
+        else $error("g_skid[*].u_entry_gate enable differs from (push & (skid_write == entry)) | reset");
+      mark_gate_direct: assert (mark_enable == (mark_write | reset))
+        else $error("u_mark_gate enable differs from mark_write | reset");
+      blocks_gate_direct: assert (blocks_enable == ((block_end & sample_good) | reset))
+        else $error("u_blocks_gate enable differs from (block_end & sample_good) | reset");
+      discards_gate_direct: assert (discards_enable == (block_discard | reset))
+        else $error("u_discards_gate enable differs from block_discard | reset");
+      window_gate_direct: assert (window_enable == (block_start | queue_push | reset))
+        else $error("u_window_gate enable differs from block_start | queue_push | reset");
+    end
+  end
+`endif
 
 endmodule

@@ -62,6 +62,7 @@ module cpe_lane #(
   localparam int HISTORY_SHIFT = history_shift_cycle(LANES);
   localparam int SPARE = spare_cycle(LANES);
   localparam int WRITE = write_cycle(LANES);
+  localparam int UPDATE_STAGES = update_stages(LANES);
   localparam int FORECAST_1 = forecast_issue(LANES, 0);
   localparam int FORECAST_2 = forecast_issue(LANES, 1);
   localparam int FORECAST_3 = forecast_issue(LANES, 2);
@@ -301,35 +302,109 @@ module cpe_lane #(
   logic [POSITIONS-1:0][23:0] history [2];
   logic [POSITIONS-1:0][31:0] weights [2];
 
-  // update stage: w + rnd(g x, 12), saturated
+  // weight update: w + rnd(g x, 12), saturated
   logic                     product_valid;
   logic                     product_conjugate;
   logic [TAG_WIDTH-1:0]     product_tag;
   logic [30:0]              product_re;
   logic [30:0]              product_im;
+  logic                     product_update;
+  logic                     product_set;
+  logic [POSITION_BITS-1:0] product_position;
+  logic [31:0]              selected_weight;
+  logic [10:0]              low_re;
+  logic [10:0]              low_im;
+  logic                     updating;
   logic                     update_set;
   logic [POSITION_BITS-1:0] update_position;
-  logic                     updating;
-  logic [31:0]              update_weight;
   logic [31:0]              updated_weight;
 
-  function automatic logic [15:0] add_saturate16(input logic [15:0] weight, input logic [30:0] product);
-    logic        carry;
-    logic [19:0] total;
+  // The adder is split at bit 10 so that the update stage can sit between
+  // the halves. The low half returns its carry in bit 10.
+  function automatic logic [10:0] add_low_half(input logic [9:0] weight, input logic [30:0] product);
+    logic carry;
     carry = cpe_arith_pkg::round_up(product[30], product[11], |product[10:0]);
-    total = {{4{weight[15]}}, weight} + {product[30], product[30:12]} + 20'(carry);
-    if (total[19:15] != {5{total[19]}}) begin
-      return {total[19], {15{~total[19]}}};
-    end
-    return total[15:0];
+    return {1'b0, weight} + {1'b0, product[21:12]} + 11'(carry);
   endfunction
 
-  assign updating        = product_valid & ~product_conjugate;
-  assign update_set      = product_tag[TAG_WIDTH-1];
-  assign update_position = product_tag[POSITION_BITS-1:0];
-  assign update_weight   = weights[update_set][update_position];
-  assign updated_weight  = {add_saturate16(update_weight[31:16], product_im),
-                            add_saturate16(update_weight[15:0], product_re)};
+  function automatic logic [15:0] add_high_half(input logic [5:0] weight, input logic [8:0] product,
+                                                 input logic [10:0] low);
+    logic [9:0] total;
+    total = {{4{weight[5]}}, weight} + {product[8], product} + 10'(low[10]);
+    if (total[9:5] != {5{total[9]}}) begin
+      return {total[9], {15{~total[9]}}};
+    end
+    return {total[5:0], low[9:0]};
+  endfunction
+
+  assign product_update   = product_valid & ~product_conjugate;
+  assign product_set      = product_tag[TAG_WIDTH-1];
+  assign product_position = product_tag[POSITION_BITS-1:0];
+  assign selected_weight  = weights[product_set][product_position];
+  assign low_re           = add_low_half(selected_weight[9:0], product_re);
+  assign low_im           = add_low_half(selected_weight[25:16], product_im);
+
+  if (UPDATE_STAGES == 1) begin : g_update_stage
+    // At four lanes the tag decode, weight select and low half come before
+    // this register, and the high half, saturation and load select after it.
+    // The bank write moves one edge later to match.
+    logic                     stage_valid;
+    logic                     stage_set;
+    logic [POSITION_BITS-1:0] stage_position;
+    logic [10:0]              stage_low_re;
+    logic [10:0]              stage_low_im;
+    logic [5:0]               stage_weight_re;
+    logic [5:0]               stage_weight_im;
+    logic [8:0]               stage_product_re;
+    logic [8:0]               stage_product_im;
+    logic                     valid_clk;
+    logic                     data_clk;
+
+    cpe_clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (active | reset),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      if (reset) begin
+        stage_valid <= 1'b0;
+      end else begin
+        stage_valid <= product_update;
+      end
+    end
+
+    cpe_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      ((product_update & active) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      stage_set        <= product_set;
+      stage_position   <= product_position;
+      stage_low_re     <= low_re;
+      stage_low_im     <= low_im;
+      stage_weight_re  <= selected_weight[15:10];
+      stage_weight_im  <= selected_weight[31:26];
+      stage_product_re <= product_re[30:22];
+      stage_product_im <= product_im[30:22];
+    end
+
+    assign updating        = stage_valid;
+    assign update_set      = stage_set;
+    assign update_position = stage_position;
+    assign updated_weight  = {add_high_half(stage_weight_im, stage_product_im, stage_low_im),
+                              add_high_half(stage_weight_re, stage_product_re, stage_low_re)};
+  end else begin : g_update_direct
+    assign updating        = product_update;
+    assign update_set      = product_set;
+    assign update_position = product_position;
+    assign updated_weight  = {add_high_half(selected_weight[31:26], product_im[30:22], low_im),
+                              add_high_half(selected_weight[15:10], product_re[30:22], low_re)};
+  end
 
   // shift inputs: lane 0 takes the new sample or the returned forecast
   logic [23:0] shift_in [2];
@@ -653,8 +728,14 @@ module cpe_lane #(
 
   write_in_time: assert property (@(posedge clk) disable iff (reset)
       !(access && writing && !sweeping && !readback_request)
-      || (read_distance[write_set] < 5'd20 && read_stream[write_set] == weight_address))
-    else $error("lane %0d write-back later than 20 active cycles after its read", LANE);
+      || (read_distance[write_set] == 5'(WRITE) && read_distance[write_set] < 5'd20
+          && read_stream[write_set] == weight_address))
+    else $error("lane %0d write-back off its edge or later than 20 active cycles after its read", LANE);
+
+  weights_final: assert property (@(posedge clk) disable iff (reset)
+      !(access && writing && !sweeping && !readback_request)
+      || !((product_update && product_set == write_set) || (updating && update_set == write_set)))
+    else $error("lane %0d write-back ahead of a weight update of its slot", LANE);
 
   read_in_time: assert property (@(posedge clk) disable iff (reset)
       !(active && (|at_capture)) || ((&history_read_valid) && (&weight_read_valid)))
@@ -663,6 +744,11 @@ module cpe_lane #(
   readback_in_time: assert property (@(posedge clk) disable iff (reset)
       !(active && readback_pending) || (readback_bank ? weight_read_valid[0] : history_read_valid[0]))
     else $error("lane %0d readback data missing at its capture", LANE);
+
+  readback_after_write: assert property (@(posedge clk) disable iff (reset)
+      !(access && readback_request && !sweeping)
+      || !((busy[0] && read_distance[0] <= 5'(WRITE)) || (busy[1] && read_distance[1] <= 5'(WRITE))))
+    else $error("lane %0d readback of a bank that a slot has still to write", LANE);
 
   one_access: assert property (@(posedge clk) disable iff (reset)
       !(access && !sweeping && ((readback_request && (writing || token)) || (writing && token))))

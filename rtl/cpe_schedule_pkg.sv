@@ -24,8 +24,9 @@ package cpe_schedule_pkg;
     return positions(lanes) + 9;
   endfunction
 
-  // F1 is the first cycle from positions + 13 on at which the six passes of
-  // up to three slots in flight never meet modulo the slot length
+  // F1 is the first cycle from positions + 13 + update_stages on at which the
+  // six passes of up to three slots in flight never meet modulo the slot
+  // length
   function automatic int forecast_issue(input int lanes, input int number);
     return ((lanes == 4) ? 19 : 20) + number * round_trip(lanes);
   endfunction
@@ -54,8 +55,14 @@ package cpe_schedule_pkg;
     return 2 * positions(lanes) + 9;
   endfunction
 
+  // One register splits the weight update at four lanes. At two lanes the
+  // write already lands at the 20-cycle bound, so there is none.
+  function automatic int update_stages(input int lanes);
+    return (lanes == 4) ? 1 : 0;
+  endfunction
+
   function automatic int write_cycle(input int lanes);
-    return 2 * positions(lanes) + 11;
+    return 2 * positions(lanes) + 11 + update_stages(lanes);
   endfunction
 
   // forecast beats toward the egress, after the F2 and F4 roundings

@@ -239,6 +239,8 @@ module cpe_tap_select (
   logic [23:0] s3_power;
   logic [5:0]  s3_index;
   logic        s3_first;
+  logic [TAPS-1:0] s3_key_above;
+  logic [TAPS-1:0] key_above_next;
 
   cpe_clock_gate u_s3_gate (
     .clk         (clk),
@@ -248,10 +250,11 @@ module cpe_tap_select (
   );
 
   always_ff @(posedge s3_clk) begin
-    s3_power <= 24'(s2_real_square) + 24'(s2_imag_square);
-    s3_index <= s2_index;
-    s3_first <= s2_first;
-    s3_last  <= s2_last;
+    s3_power     <= 24'(s2_real_square) + 24'(s2_imag_square);
+    s3_index     <= s2_index;
+    s3_first     <= s2_first;
+    s3_last      <= s2_last;
+    s3_key_above <= key_above_next;
   end
 
   // Strongest eight, kept sorted from the top. The rank key is the power
@@ -267,6 +270,77 @@ module cpe_tap_select (
   assign new_key = {s3_power, ~s3_index};
   assign insert  = s3_valid & ~stall;
 
+  // Slot enables a cycle ahead
+  // The bin in s2 is ranked against the list as it will stand after this
+  // cycle's insert and against the bin in s3, so each slot's enable comes
+  // from a register and only the stall and reset come late. The s2 key is
+  // kept as the two squares, and each comparison adds the complement of the
+  // other key in carry-save form, which saves the power adder ahead of it.
+  // The carry out of that sum (bit 30) is set when the s2 key is above.
+  localparam int RANKS = TAPS + 1;
+
+  logic [29:0]      ahead_real;
+  logic [29:0]      ahead_imag;
+  logic [29:0]      rank_key [RANKS];
+  logic [RANKS-1:0] rank_above;
+  logic [TAPS-1:0]  ahead_list;
+  logic             ahead_new;
+  logic [TAPS-1:0]  slot_above;
+  logic [TAPS-1:0]  list_valid_next;
+  logic [TAPS-1:0]  slot_open;
+  logic [TAPS-1:0]  slot_enable;
+
+  assign ahead_real = {1'b0, s2_real_square, ~s2_index};
+  assign ahead_imag = {1'b0, s2_imag_square, 6'd0};
+
+  for (genvar rank = 0; rank < RANKS; rank++) begin : g_rank
+    logic [29:0] complement;
+    logic [30:0] partial_sum;
+    logic [30:0] partial_carry;
+    logic [30:0] total;
+
+    if (rank < TAPS) begin : g_slot
+      assign rank_key[rank] = list_key[rank];
+    end else begin : g_new
+      assign rank_key[rank] = new_key;
+    end
+
+    assign complement     = ~rank_key[rank];
+    assign partial_sum    = {1'b0, ahead_real ^ ahead_imag ^ complement};
+    assign partial_carry  = {(ahead_real & ahead_imag) | (ahead_real & complement) | (ahead_imag & complement), 1'b0};
+
+    cpe_prefix_adder #(.WIDTH(31)) u_rank_adder (
+      .a   (partial_sum),
+      .b   (partial_carry),
+      .sum (total)
+    );
+
+    assign rank_above[rank] = total[30];
+  end
+
+  assign ahead_list = rank_above[TAPS-1:0];
+  assign ahead_new  = rank_above[TAPS];
+  assign slot_above = {TAPS{s3_first}} | ~list_valid | s3_key_above;
+
+  assign list_valid_next = ~insert ? list_valid : (s3_first ? TAPS'(1) : {list_valid[TAPS-2:0], 1'b1});
+
+  for (genvar slot = 0; slot < TAPS; slot++) begin : g_ahead
+    if (slot == 0) begin : g_top
+      assign key_above_next[slot] = (insert & slot_above[slot]) ? ahead_new : ahead_list[slot];
+    end else begin : g_below
+      assign key_above_next[slot] = ~(insert & slot_above[slot]) ? ahead_list[slot]
+                                  : (slot_above[slot-1] ? ahead_list[slot-1] : ahead_new);
+    end
+  end
+
+  always_ff @(posedge valid_clk) begin
+    if (reset) begin
+      slot_open <= '0;
+    end else begin
+      slot_open <= {TAPS{s2_valid}} & ({TAPS{s2_first}} | ~list_valid_next | key_above_next);
+    end
+  end
+
   for (genvar slot = 0; slot < TAPS; slot++) begin : g_list
     logic        slot_clk;
     logic [29:0] key;
@@ -280,9 +354,11 @@ module cpe_tap_select (
       assign key_in = above[slot-1] ? list_key[slot-1] : new_key;
     end
 
+    assign slot_enable[slot] = (slot_open[slot] & ~stall) | reset;
+
     cpe_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((insert & above[slot]) | reset),
+      .enable      (slot_enable[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -523,5 +599,23 @@ module cpe_tap_select (
 
   result_not_lost: assert property (@(posedge clk) disable iff (reset) !(result_load && result_valid && !move))
     else $error("descriptor result overwritten before it moved");
+
+`ifndef SYNTHESIS
+  // Slot gate enables against their direct form, from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      slot_gate_direct: assert (slot_enable == (({TAPS{insert}} & above) | {TAPS{reset}}))
+        else $error("g_list[*].u_slot_gate enable differs from (insert & above[slot]) | reset");
+    end
+  end
+`endif
 
 endmodule

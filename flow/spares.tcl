@@ -4,180 +4,202 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 6_repair
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Group kit
 # Thirty gates and eight flops behind their own clock gate cover a logic fix
 # in one unit; the buffers, the inverter and the delay cell cover a timing
 # fix. Two low ties hold every input, and a high tie stands spare.
+# The kit is LVT so that a fix of release 1.2.1's size closes at 833 ps,
+# except the delay cell, which stays RVT because a hold fix wants its delay.
 set kit {
-  INVx2 4 NAND2x1 4 NOR2x1 4 AND2x2 2 OR2x2 2 XOR2x1 2 XNOR2x1 2
-  AOI22x1 2 OAI22x1 2 AO22x1 2 AOI21x1 2 OAI21x1 2
-  BUFx2 1 BUFx6f 1 INVx4 1 HB4xp67 1
-  DFFHQNx1 8 ICGx1 1
+  INVx2 L 4  NAND2x1 L 4  NOR2x1 L 4  AND2x2 L 2  OR2x2 L 2  XOR2x1 L 2  XNOR2x1 L 2
+  AOI22x1 L 2  OAI22x1 L 2  AO22x1 L 2  AOI21x1 L 2  OAI21x1 L 2
+  BUFx2 L 1  BUFx6f L 1  INVx4 L 1  HB4xp67 R 1
+  DFFHQNx1 L 8  ICGx1 L 1
 }
-set suffix _ASAP7_75t_R
 
-# Logic cells and keep-outs
+proc kit_master {kind vt} {
+  set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_$vt]
+  if {$master eq "NULL"} {
+    error "spare kit cell ${kind}_ASAP7_75t_$vt is not in the database"
+  }
+  return $master
+}
+
+# Macro keep-outs
 # Each macro is kept clear by 4 um, and by 10 um on its pin edge, where the
 # channel carries its address and data wires. The two edges of a lane's
 # channel face each other, so the whole channel stays clear.
 set core [$block getCoreArea]
 set keep_outs {}
-set logic {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set box [$inst getBBox]
-    set pin_x 0
-    set pins 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} continue
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        incr pin_x $x
-        incr pins
-      }
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      incr pin_x $x
+      incr pins
     }
-    set left [um 4]
-    set right [um 4]
-    if {$pins && $pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
-      set left [um 10]
-    } elseif {$pins} {
-      set right [um 10]
-    }
-    lappend keep_outs [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - [um 4]}] \
-      [expr {[$box xMax] + $right}] [expr {[$box yMax] + [um 4]}]]
-    continue
   }
-  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
-  lassign [$inst getLocation] x y
-  lappend logic [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+  set left [um 4]
+  set right [um 4]
+  if {$pins && $pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
+    set left [um 10]
+  } elseif {$pins} {
+    set right [um 10]
+  }
+  lappend keep_outs [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - [um 4]}] \
+    [expr {[$box xMax] + $right}] [expr {[$box yMax] + [um 4]}]]
 }
 
 # Group sites
-# A group stands at the centre of the logic in each square of 36 um with 150
-# cells or more, and two stand in a square with more than 4,500 cells (the
-# lanes and the transform), one at the centre of each half.
-set pitch [um 36]
-set squares {}
-foreach point $logic {
-  lassign $point x y
-  set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
-  dict lappend squares $key $point
-}
+# The sites come from the core and the macros alone, so every placement of
+# the floorplan gets the same 48. They form a grid of 8 columns by 6 rows
+# whose outer sites stand 9 um inside the core edges. A site whose group
+# (at most 7 by 2.2 um) would reach into a keep-out moves to the nearest
+# point, on a 0.25 um grid, where it is clear of them all.
+set columns 8
+set rows 6
+set margin [um 9]
+set half_width [um 3.5]
+set half_height [um 1.1]
+set group_keep_outs [lmap box $keep_outs {
+  lassign $box x0 y0 x1 y1
+  list [expr {$x0 - $half_width}] [expr {$y0 - $half_height}] [expr {$x1 + $half_width}] [expr {$y1 + $half_height}]
+}]
+set site_box [list [expr {[$core xMin] + $half_width}] [expr {[$core yMin] + $half_height}] \
+  [expr {[$core xMax] - $half_width}] [expr {[$core yMax] - $half_height}]]
 
-proc centre {points} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    lassign $point x y
-    incr sum_x $x
-    incr sum_y $y
+proc is_clear {x y} {
+  global group_keep_outs site_box
+  lassign $site_box x0 y0 x1 y1
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    return 0
   }
-  set count [llength $points]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-proc inside {x y keep_outs} {
-  foreach box $keep_outs {
+  foreach box $group_keep_outs {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 1
+      return 0
     }
   }
-  return 0
+  return 1
 }
 
-# Nearest point clear of every keep-out, on a 1 um grid around the site
-proc clear_of {x y keep_outs} {
-  set step [um 1]
-  for {set ring 0} {$ring <= 60} {incr ring} {
-    set best {}
+# Rings grow until no closer clear point can remain.
+proc nearest_clear {x y} {
+  set step [um 0.25]
+  set best {}
+  for {set ring 0} {$ring <= 400} {incr ring} {
+    if {$best ne "" && $ring * $step > [lindex $best 0]} break
     for {set dx -$ring} {$dx <= $ring} {incr dx} {
       for {set dy -$ring} {$dy <= $ring} {incr dy} {
         if {max(abs($dx), abs($dy)) != $ring} continue
         set cx [expr {$x + $dx * $step}]
         set cy [expr {$y + $dy * $step}]
-        if {[inside $cx $cy $keep_outs]} continue
-        set distance [expr {hypot($dx, $dy)}]
+        if {![is_clear $cx $cy]} continue
+        set distance [expr {hypot($dx * $step, $dy * $step)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $cx $cy]
         }
       }
     }
-    if {$best ne ""} {
-      return [lrange $best 1 2]
-    }
   }
-  error "no place clear of the keep-outs near ($x, $y)"
+  if {$best eq ""} {
+    error "no clear spare site within 100 um of ($x, $y)"
+  }
+  return [lrange $best 1 2]
 }
 
+set pitch_x [expr {double([$core dx] - 2 * $margin) / ($columns - 1)}]
+set pitch_y [expr {double([$core dy] - 2 * $margin) / ($rows - 1)}]
 set sites {}
-foreach key [lsort -dictionary [dict keys $squares]] {
-  set points [dict get $squares $key]
-  set count [llength $points]
-  if {$count < 150} continue
-  if {$count > 4500} {
-    set points [lsort -integer -index 0 $points]
-    set half [expr {$count / 2}]
-    lappend sites [centre [lrange $points 0 [expr {$half - 1}]]] [centre [lrange $points $half end]]
-  } else {
-    lappend sites [centre $points]
+set listing [open [file join $reports spare_sites.txt] w]
+puts $listing "group  grid x, y (um)     site x, y (um)     moved (um)"
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {[$core xMin] + $margin + round($column * $pitch_x)}]
+    set y [expr {[$core yMin] + $margin + round($row * $pitch_y)}]
+    set site [nearest_clear $x $y]
+    lassign $site site_x site_y
+    puts $listing [format "%02d     %7.2f %7.2f    %7.2f %7.2f    %6.2f" [llength $sites] \
+      [dbu_to_um $x] [dbu_to_um $y] [dbu_to_um $site_x] [dbu_to_um $site_y] [dbu_to_um [expr {hypot($site_x - $x, $site_y - $y)}]]]
+    lappend sites $site
   }
+}
+close $listing
+
+# Group layout
+# Cells go in rows of about 6 um, centred on the site, and the detailed
+# placer makes them legal with the rest. The combinational cells and ties
+# are dont_touch, so that no repair resizes or removes them. The flops and
+# the gate are not: the tree builder must be free to reconnect the gate's
+# clock pin.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set masters [list [kit_master TIELOx1 R] [kit_master TIELOx1 R] [kit_master TIEHIx1 R] [kit_master ICGx1 L]]
+foreach {kind vt count} $kit {
+  if {$kind eq "ICGx1"} continue
+  for {set index 0} {$index < $count} {incr index} {
+    lappend masters [kit_master $kind $vt]
+  }
+}
+set offsets {}
+set x 0
+set y 0
+set width 0
+foreach master $masters {
+  if {$x > [um 6]} {
+    set x 0
+    incr y $row_height
+  }
+  lappend offsets [list $x $y]
+  incr x [$master getWidth]
+  set width [expr {max($width, $x)}]
+}
+set height [expr {$y + $row_height}]
+if {$width > 2 * $half_width || $height > 2 * $half_height} {
+  error "a spare group spans [dbu_to_um $width] by [dbu_to_um $height] um, more than its site allows"
 }
 
 # Groups
-# Cells go in rows of about 6 um at the site, and the detailed placer makes
-# them legal with the rest. The combinational cells and ties are dont_touch,
-# so that no repair resizes or removes them. The flops and the gate are not:
-# the tree builder must be free to reconnect the gate's clock pin.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
 set clock_net [[$block findBTerm clk] getNet]
 
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# A group spans about 7 by 1.1 um about its site.
-set group_keep_outs [lmap box $keep_outs {
-  lassign $box x0 y0 x1 y1
-  list [expr {$x0 - [um 3.5]}] [expr {$y0 - [um 1.1]}] [expr {$x1 + [um 3.5]}] [expr {$y1 + [um 1.1]}]
-}]
 set group_index 0
 set cell_count 0
 foreach site $sites {
-  lassign [clear_of {*}$site $group_keep_outs] site_x site_y
-  set site_x [expr {max([$core xMin] + [um 4], min([$core xMax] - [um 10], $site_x))}]
-  set site_y [expr {max([$core yMin] + [um 2], min([$core yMax] - [um 2], $site_y))}]
+  lassign $site site_x site_y
   set group [format spare_g%02d $group_index]
-  set x [expr {$site_x - [um 3]}]
-  set y $site_y
   set placed {}
 
   set ties {}
   foreach index {0 1} {
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1$suffix] ${group}_tielo$index]
+    set tie [odb::dbInst_create $block [kit_master TIELOx1 R] ${group}_tielo$index]
     set net [new_net ${group}_tielo${index}_net]
     [$tie findITerm L] connect $net
     lappend ties $net
     lappend placed $tie
   }
-  set spare_high [odb::dbInst_create $block [$db findMaster TIEHIx1$suffix] ${group}_tiehi]
-  lappend placed $spare_high
+  lappend placed [odb::dbInst_create $block [kit_master TIEHIx1 R] ${group}_tiehi]
 
-  set gate [odb::dbInst_create $block [$db findMaster ICGx1$suffix] ${group}_gate]
+  set gate [odb::dbInst_create $block [kit_master ICGx1 L] ${group}_gate]
   [$gate findITerm CLK] connect $clock_net
   set gated_net [new_net ${group}_gated_clk]
   [$gate findITerm GCLK] connect $gated_net
   lappend placed $gate
 
   set input_index 0
-  foreach {kind count} $kit {
+  foreach {kind vt count} $kit {
     if {$kind eq "ICGx1"} continue
     for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block [$db findMaster $kind$suffix] ${group}_[string tolower $kind]_$index]
+      set inst [odb::dbInst_create $block [kit_master $kind $vt] ${group}_[string tolower $kind]_$index]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[[$iterm getMTerm] getName] eq "CLK"} {
@@ -195,15 +217,13 @@ foreach site $sites {
     incr input_index
   }
 
-  set row_start $x
-  foreach inst $placed {
-    if {$x - $row_start > [um 6]} {
-      set x $row_start
-      set y [expr {$y + $row_height}]
-    }
-    $inst setLocation $x $y
+  # Origin on the site and row grid, so that the group's centre is the site
+  set origin_x [expr {[$core xMin] + (($site_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+  set origin_y [expr {[$core yMin] + (($site_y - $height / 2 - [$core yMin]) / $row_height) * $row_height}]
+  foreach inst $placed offset $offsets {
+    lassign $offset dx dy
+    $inst setLocation [expr {$origin_x + $dx}] [expr {$origin_y + $dy}]
     $inst setPlacementStatus PLACED
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
   incr cell_count [llength $placed]
   incr group_index
@@ -217,8 +237,8 @@ set revision_bits 0
 set kept {}
 foreach inst [$block getInsts] {
   if {![regexp {g_metal_revision\\?\[(\d+)\\?\]\.g_(low|high)\.u_tie$} [$inst getName] -> bit value]} continue
-  set other [expr {$value eq "low" ? "TIEHIx1$suffix" : "TIELOx1$suffix"}]
-  set spare [odb::dbInst_create $block [$db findMaster $other] spare_revision_tie_$bit]
+  set other [expr {$value eq "low" ? "TIEHIx1" : "TIELOx1"}]
+  set spare [odb::dbInst_create $block [kit_master $other R] spare_revision_tie_$bit]
   lassign [$inst getLocation] x y
   $spare setLocation [expr {$x + [um 0.5]}] $y
   $spare setPlacementStatus PLACED
@@ -246,6 +266,6 @@ foreach inst $kept {
     }
   }
 }
-puts "spares: $group_index groups, $cell_count cells, $revision_bits revision ties with a spare each"
+puts "spares: $group_index groups on the floorplan's sites, $cell_count cells, $revision_bits revision ties with a spare each"
 
 save_stage 6_spares

@@ -1,4 +1,4 @@
-# Spare cells against the plan's kit
+# Spare cells against the plan's kit and the floorplan's spare sites
 #
 # Usage: openroad -exit -no_init scripts/check_spares.tcl
 # CPE_CHECK_DB names the database (default: the final one), CPE_PLAN the
@@ -46,8 +46,12 @@ foreach line [split $section \n] {
     continue
   }
   if {!$in_table} continue
-  if {[regexp {^``([A-Za-z0-9]+)``\s+(\d+)\s+([\d,]+)\s} $line -> kind per_group total]} {
-    dict set kit $kind [list $per_group [string map {, ""} $total]]
+  if {[regexp {^``([A-Za-z0-9]+)``\s+(R|L|SL)\s+(\d+)\s+([\d,]+)\s} $line -> kind vt per_group total]} {
+    dict set kit $kind [list $per_group [string map {, ""} $total] $vt]
+  } elseif {[regexp {^``([A-Za-z0-9]+)``\s+\d} $line -> kind]} {
+    fail "the spare kit table gives no threshold voltage for $kind"
+  } elseif {[regexp {^``} $line]} {
+    fail "unparsed row of the spare kit table: $line"
   } elseif {[regexp {^Total} $line]} {
     break
   }
@@ -81,6 +85,13 @@ set units [$block getDbUnitsPerMicron]
 proc kind_of {master} {
   regsub {_ASAP7_75t_[LRS]L?$} [$master getName] {} kind
   return $kind
+}
+
+proc vt_of {master} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    return "none"
+  }
+  return $vt
 }
 
 proc centre_of {inst} {
@@ -144,6 +155,7 @@ foreach inst [$block getInsts] {
 # a net that is not one of its group's tie nets, or when an output drives
 # anything beyond the kit's own loads. Used spares count as logic.
 set totals {}
+set vts {}
 set used {}
 set used_count 0
 set logic {}
@@ -155,6 +167,7 @@ dict for {group members} $groups {
     set name [$inst getName]
     set kind [kind_of [$inst getMaster]]
     dict incr totals $kind
+    dict incr vts "$kind [vt_of [$inst getMaster]]"
     set in_use 0
     set open {}
     foreach iterm [$inst getITerms] {
@@ -257,6 +270,12 @@ dict for {kind found} $totals {
     fail "$found spare $kind, which the plan's kit does not list"
   }
 }
+dict for {key found} $vts {
+  lassign $key kind vt
+  if {[dict exists $kit $kind] && $vt ne [lindex [dict get $kit $kind] 2]} {
+    fail "$found spare $kind are $vt, the plan gives [lindex [dict get $kit $kind] 2]"
+  }
+}
 if {[dict size $groups] != $group_count} {
   fail "[dict size $groups] spare groups, the plan gives $group_count"
 }
@@ -264,6 +283,7 @@ if {[dict size $groups] != $group_count} {
 # Complete groups and their centres, and the groups that no change uses
 set centres {}
 set untouched {}
+set group_centres {}
 dict for {group members} $groups {
   set kinds {}
   set sum_x 0
@@ -282,12 +302,138 @@ dict for {group members} $groups {
       set complete 0
     }
   }
+  set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  dict set group_centres $group $centre
   if {$complete} {
-    set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
     lappend centres $centre
     if {![dict exists $used $group]} {
       lappend untouched $centre
     }
+  }
+}
+
+# Spare sites
+# The sites follow from the core and the macros alone: a grid of 8 columns
+# by 6 rows, the outer sites 9 um inside the core edges, and a site whose
+# group (7 by 2.2 um) would reach into a macro's keep-out (4 um, 10 um on its
+# pin edge) moved to the nearest clear point on a 0.25 um grid. Group N must
+# stand on site N, its centre within the legalizer's reach of it.
+set core [$block getCoreArea]
+set columns 8
+set rows 6
+set site_reach_um 2.0
+if {$group_count != $columns * $rows} {
+  fail "the plan gives $group_count groups, the site grid has [expr {$columns * $rows}]"
+}
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      incr pin_x $x
+      incr pins
+    }
+  }
+  if {!$pins} {
+    fail "macro [$inst getName] has no placed signal pin"
+    continue
+  }
+  set left 4.0
+  set right 4.0
+  if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
+    set left 10.0
+  } else {
+    set right 10.0
+  }
+  lappend keep_outs [list [expr {[$box xMin] - round(($left + 3.5) * $units)}] [expr {[$box yMin] - round(5.1 * $units)}] \
+    [expr {[$box xMax] + round(($right + 3.5) * $units)}] [expr {[$box yMax] + round(5.1 * $units)}]]
+}
+if {![llength $keep_outs]} {
+  fail "no macros in $database"
+}
+set site_limits [list [expr {[$core xMin] + round(3.5 * $units)}] [expr {[$core yMin] + round(1.1 * $units)}] \
+  [expr {[$core xMax] - round(3.5 * $units)}] [expr {[$core yMax] - round(1.1 * $units)}]]
+
+proc site_clear {x y} {
+  global keep_outs site_limits
+  lassign $site_limits x0 y0 x1 y1
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    return 0
+  }
+  foreach box $keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc site_near {x y} {
+  global units
+  set step [expr {round(0.25 * $units)}]
+  set best {}
+  for {set ring 0} {$ring <= 400} {incr ring} {
+    if {$best ne "" && $ring * $step > [lindex $best 0]} break
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} continue
+        set cx [expr {$x + $dx * $step}]
+        set cy [expr {$y + $dy * $step}]
+        if {![site_clear $cx $cy]} continue
+        set distance [expr {hypot($dx * $step, $dy * $step)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $cx $cy]
+        }
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set margin [expr {round(9.0 * $units)}]
+set pitch_x [expr {double([$core dx] - 2 * $margin) / ($columns - 1)}]
+set pitch_y [expr {double([$core dy] - 2 * $margin) / ($rows - 1)}]
+set sites {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set site [site_near [expr {[$core xMin] + $margin + round($column * $pitch_x)}] \
+      [expr {[$core yMin] + $margin + round($row * $pitch_y)}]]
+    if {$site eq ""} {
+      fail "site [llength $sites] has no clear place"
+      set site {0 0}
+    }
+    lappend sites $site
+  }
+}
+
+set on_site 0
+set site_offset 0
+for {set index 0} {$index < [llength $sites]} {incr index} {
+  set group [format %02d $index]
+  lassign [lindex $sites $index] x y
+  set where [format "(%.2f, %.2f)" [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  if {![dict exists $group_centres $group]} {
+    fail "site $group at $where has no group"
+    continue
+  }
+  lassign [dict get $group_centres $group] cx cy
+  set offset [expr {hypot($cx - $x, $cy - $y) / $units}]
+  set site_offset [expr {max($site_offset, $offset)}]
+  if {$offset > $site_reach_um} {
+    fail [format "group %s stands %.2f um from its site %s" $group $offset $where]
+  } else {
+    incr on_site
+  }
+}
+dict for {group centre} $group_centres {
+  if {[scan $group %d] >= [llength $sites]} {
+    fail "group $group has no site in the floorplan's grid"
   }
 }
 
@@ -392,7 +538,7 @@ if {$revision != $expected_revision} {
 
 if {!$failures} {
   set total_cells [tcl::mathop::+ {*}[dict values $totals]]
-  puts [format "ok   %d groups of %d cells, counts by kind as the plan gives" [dict size $groups] [expr {$total_cells / max(1, [dict size $groups])}]]
+  puts [format "ok   %d groups of %d cells, counts by kind and threshold voltage as the plan gives" [dict size $groups] [expr {$total_cells / max(1, [dict size $groups])}]]
   if {$used_count} {
     puts [format "ok   %d spares in %d %s used by the change and counted as logic, %d of the kit unused" \
       $used_count [dict size $used] [expr {[dict size $used] == 1 ? "group" : "groups"}] [expr {$total_cells - $used_count}]]
@@ -409,6 +555,7 @@ if {!$failures} {
   } else {
     puts "ok   every spare input on a tie cell, no spare output loaded"
   }
+  puts [format "ok   %d groups on the floorplan's %d sites, the farthest %.2f um from its site" $on_site [llength $sites] $site_offset]
   puts [format "ok   %d logic cells, the farthest %.1f um from a complete group, limit %s um" [llength $logic] $farthest_um $reach_um]
   if {$used_count} {
     puts [format "ok   %d groups untouched by the change, the farthest logic cell %.1f um from one" \

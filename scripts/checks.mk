@@ -94,16 +94,19 @@ check-routed-bad: $(FINAL_TARGET)
 	$(call damage,m7,$(FINAL_DB))
 	$(call own_check_bad,check_m7_tracks,CPE_CHECK_DB=$(CHECKS)/bad/m7.odb $(CHECK_OPENROAD) scripts/check_m7_tracks.tcl,^FAIL reserved M7 tracks carry 1 signal)
 
-# Spare cells against the plan's kit, with the spares that a change uses
-# named apart
+# Spare cells against the plan's kit and the floorplan's sites, with the
+# spares that a change uses named apart
 check-spares: $(FINAL_TARGET)
 	$(call own_check,check_spares,CPE_CHECK_DB=$(FINAL_DB) $(SPARE_CHECK))
 
+# The damage removes the last group, so its site must be found empty.
 check-spares-bad: $(FINAL_TARGET)
 	$(call damage,spares,$(FINAL_DB))
 	$(call own_check_bad,check_spares,CPE_CHECK_DB=$(CHECKS)/bad/spares.odb $(SPARE_CHECK),^FAIL spare_g[0-9]+_nand2x1_[0-9]+/A is not on a tie cell)
-	@grep -qE '^FAIL [0-9]+ spare groups, the plan gives' $(CHECKS)/check_spares_bad.log || { \
-	  echo "check_spares did not see the removed group, see $(CHECKS)/check_spares_bad.log" >&2; exit 1; }
+	@grep -qE '^FAIL 47 spare groups, the plan gives 48' $(CHECKS)/check_spares_bad.log || { \
+	  echo "check_spares did not count the removed group, see $(CHECKS)/check_spares_bad.log" >&2; exit 1; }
+	@grep -qE '^FAIL site 47 at \([0-9.]+, [0-9.]+\) has no group' $(CHECKS)/check_spares_bad.log || { \
+	  echo "check_spares did not find the removed group's site empty, see $(CHECKS)/check_spares_bad.log" >&2; exit 1; }
 
 # SRAM clock pins pulse only at accesses, on the RTL in the workload bench
 check-macro-clocks:

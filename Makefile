@@ -7,7 +7,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 NUM_CORES := 4
 
-SIGNOFF_CONFIG ?= signoff/cardigan_cpe.toml
+# Release 1.3 builds one database at 833 ps that both grades sign off. The
+# configuration of the 1.2 GHz grade serves the early and RTL checks.
+SIGNOFF_CONFIG ?= signoff/cardigan_cpe_1g2.toml
+SIGNOFF_CONFIGS ?= signoff/cardigan_cpe_1g2.toml signoff/cardigan_cpe.toml
 RUN ?= build/flow/run
 ORFS_WORK ?= build/flow/orfs
 EARLY ?= build/flow/early
@@ -21,11 +24,12 @@ FLOW_SCRIPTS := flow/setup.tcl flow/vt_cap.tcl flow/soc_grid.tcl flow/cardigan_c
 export CPE_RESULTS := $(abspath $(RUN))
 export CPE_FLOW_DIR := $(abspath flow)
 export CPE_NETLIST := $(CPE_RESULTS)/1_synth.v
-# Threshold voltages open to the flow. With SL added, the repair steps may
-# use SLVT, held to the cap of flow/vt_cap.tcl.
-export CPE_VT ?= L R
-# The speed grade's functional period in ps: 1000 (1.0 GHz) or 833 (1.2 GHz)
-export CPE_PERIOD ?= 1000
+# Threshold voltages open to the flow. With SL, the repair steps may use
+# SLVT, held to the cap of flow/vt_cap.tcl; the tree stays out of it.
+export CPE_VT ?= L R SL
+# The functional period in ps that the flow closes: 833 (1.2 GHz), whose
+# database also serves 1.0 GHz, or 1000 for the 1.0 GHz grade alone
+export CPE_PERIOD ?= 833
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
@@ -105,7 +109,7 @@ check-bad: place
 # CI: the RTL groups of sign-off (bench, coverage, mutants) and the macro
 # clock check with its damaged RTL, on their pinned threads beside the flow to
 # detailed placement, the early sign-off on the placed database and the
-# floorplan check with its damaged copy. The 1.2 GHz configuration is read
+# floorplan check with its damaged copy. The 1.0 GHz configuration is read
 # and validated too.
 TEST_RTL ?= build/test/rtl
 .PHONY: test-rtl test-flow
@@ -113,7 +117,7 @@ test:
 	@$(MAKE) --no-print-directory -j 2 test-rtl test-flow
 
 test-rtl:
-	signoff validate signoff/cardigan_cpe_1g2.toml
+	signoff validate signoff/cardigan_cpe.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(TEST_RTL)
 	$(MAKE) --no-print-directory check-macro-clocks check-macro-clocks-bad CHECKS=build/test/checks
 
@@ -140,20 +144,27 @@ include eco/eco.mk
 include flow/study.mk
 -include flow/docs.mk
 
-# Sign-off: every result rebuilt from this checkout at 1.0 GHz, the sign-off
-# command in both modes at every corner, then the own checks and their
-# damaged inputs. The sign-off command exits 0 when all that fails is on the
-# pending list. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
-# that moves the main figures.
-SIGNOFF_CORES ?= 8
+# Sign-off: every result rebuilt from this checkout at 833 ps, the sign-off
+# command of both grades in both modes at every corner, then the own checks
+# and their damaged inputs. The sign-off command exits 0 when all that fails
+# is on the pending list. The two grades run side by side; with
+# SIGNOFF_FLAGS=--record, which renews their rows of runs/signoff.csv after a
+# change that moves the main figures, they run one after the other, since
+# both write that file.
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
+SIGNOFF_SERIAL := $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,0)
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory gds views generated routed-picture
-	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D run=$(RUN) -D final=$(FINAL) $(SIGNOFF_FLAGS) \
-	    > $(RUN)/logs/signoff_base.log 2>&1 || status=1; \
-	  tail -n 40 $(RUN)/logs/signoff_base.log; \
-	  scripts/own_checks.sh RUN=$(RUN) FINAL=$(FINAL) > $(RUN)/logs/own_checks_base.log 2>&1 || status=1; \
-	  grep '^own' $(RUN)/logs/own_checks_base.log; \
+	@status=0; pids=; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    log=$(RUN)/logs/signoff_$$(basename $$config .toml).log; \
+	    signoff run $$config -j $(SIGNOFF_CORES) -D run=$(RUN) -D final=$(FINAL) $(SIGNOFF_FLAGS) > $$log 2>&1 & \
+	    if [ $(SIGNOFF_SERIAL) = 1 ]; then wait $$! || status=1; else pids="$$pids $$!"; fi; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for config in $(SIGNOFF_CONFIGS); do tail -n 40 $(RUN)/logs/signoff_$$(basename $$config .toml).log; done; \
+	  scripts/own_checks.sh RUN=$(RUN) FINAL=$(FINAL) > $(RUN)/logs/own_checks.log 2>&1 || status=1; \
+	  grep '^own' $(RUN)/logs/own_checks.log; \
 	  exit $$status

@@ -3,7 +3,7 @@
 ROUTE_CORES := 12
 ROUTE_OPENROAD := openroad -exit -no_init -threads $(ROUTE_CORES)
 FINAL ?= build/cardigan_cpe/final
-BACKEND_SCRIPTS := flow/vt_cap.tcl flow/cardigan_cpe.sdc flow/cardigan_cpe_flow.sdc flow/stage.sh
+BACKEND_SCRIPTS := flow/vt_cap.tcl flow/reroute.tcl flow/cardigan_cpe.sdc flow/cardigan_cpe_flow.sdc flow/stage.sh
 
 # The fakeram and fakeregfile views have no layout.
 GDS_ALLOW_EMPTY := fake.*

@@ -106,7 +106,12 @@ foreach inst [$block getInsts] {
 
 # Tree
 # No non-default rules, because repair after the tree can stop on them
-# (ODB-0445).
+# (ODB-0445). SLVT stays out of the tree: with it open the tree builder took
+# its balancing loads in SLVT, where they only leak.
+set slvt_cells [get_lib_cells -quiet *_ASAP7_75t_SL]
+if {[llength $slvt_cells]} {
+  set_dont_use $slvt_cells
+}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -266,23 +271,29 @@ foreach inst [$block getInsts] {
   }
   if {![llength $arrivals]} continue
   set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
-  lappend branches [list $inst [tcl::mathfunc::min {*}$arrivals]]
+  lappend branches [list $inst [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+
+# A buffer goes in only while the branch's own latest register stays ahead
+# of the latest, so that a wide branch is not pushed past every other.
 set delayed 0
+set shift 25.0
 foreach branch $branches {
-  lassign $branch inst earliest
+  lassign $branch inst earliest branch_latest
   set name [$inst getName]
   set added 0
-  while {$latest - $earliest > $skew_target && $added < 4} {
+  while {$latest - $earliest > $skew_target && $branch_latest + $shift <= $latest && $added < 4} {
     set clock_pin [sta::find_pin "$name/CLK"]
     set net [[$inst findITerm CLK] getNet]
     set before [clock_arrival $clock_pin]
     set buffer_name "gate_delay_[regsub -all {\W} $name _]_$added"
     insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins [list $clock_pin] \
       -buffer_name $buffer_name -net_name "${buffer_name}_net"
-    set shift [expr {[clock_arrival $clock_pin] - $before}]
-    if {$shift < 1.0} break
+    set moved [expr {[clock_arrival $clock_pin] - $before}]
+    if {$moved < 1.0} break
+    set shift $moved
     set earliest [expr {$earliest + $shift}]
+    set branch_latest [expr {$branch_latest + $shift}]
     incr added
   }
   if {$added} {
@@ -392,7 +403,7 @@ dict for {net_name sinks} $leaves {
       lassign $candidate other cx cy mean load
       if {$other eq $net_name || $mean > $median + 10.0 || $load >= 40} continue
       set distance [dbu_um [expr {abs($cx - $x) + abs($cy - $y)}]]
-      if {$distance > 30.0} continue
+      if {$distance > 50.0} continue
       if {![llength $best] || $distance < [lindex $best 1]} {
         set best [list $other $distance $mean]
       }
@@ -444,7 +455,8 @@ dict for {net_name sinks} $leaves {
     set buffer_name "leaf_delay_[regsub -all {\W} $net_name _]_$added"
     insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $pins \
       -location [list [dbu_um $dx] [dbu_um $dy]] -buffer_name $buffer_name -net_name "${buffer_name}_net"
-    set net_name "${buffer_name}_net"
+    # insert_buffer keeps its own names for a single load
+    set net_name [[[lindex $sinks 0 0] getNet] getName]
     set sinks [lmap sink $sinks {list [lindex $sink 0] 0.0}]
     set now [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin}]]
     if {$now - $earliest < 1.0} break
@@ -457,115 +469,192 @@ dict for {net_name sinks} $leaves {
 }
 puts [format "cts: %d early leaves delayed, latest register %.1f ps" $delayed $latest]
 
-# Macro clock gates back on the register tree
-# Each gate's clock pin is fed from a net of the old clock, a trunk net or a
-# leaf, chosen so that the macro's clock pin lands on the mean arrival at
-# the registers that launch the macro's inputs. The gate's own delay is
-# about a tree level, so a trunk net often serves best. Buffers go in ahead
-# of the gate if even the latest net is early.
-proc tree_nets {root} {
-  set found {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net ne $root} {
-      lappend found $net
+# Gates at their leaves
+# A gate's clock leads its registers by the gate and the whole branch below
+# it, 150 to 200 ps at SS at 833 ps, and that lead comes off its enable's
+# cycle. Each gate whose enable is short moves to the leaves of its branch:
+# a copy takes the place of every leaf buffer, and two buffers of about the
+# gate's delay take the gate's place, so the branch keeps its timing and
+# the lead shrinks to a copy's own delay. A gate that drives registers
+# itself stays. The port budgets follow the tree, so the SDC is read again
+# before the enables are judged.
+set ::clock_tree_built 1
+read_sdc [file join $flow_dir cardigan_cpe_flow.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set leaf_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set root_masters [list [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]]
+set leaf_gate_slack [expr {[info exists ::env(CPE_LEAF_GATE_SLACK)] ? $::env(CPE_LEAF_GATE_SLACK) : 40.0}]
+set macro_gate_names [lmap entry $macro_gates {lindex $entry 0}]
+set short_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]] || [$inst getName] in $macro_gate_names} continue
+  set slack [get_property [sta::find_pin "[$inst getName]/ENA"] slack_max]
+  if {$slack ne "" && $slack < $leaf_gate_slack} {
+    lappend short_gates [list $inst $slack]
+  }
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [clock_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc leaf_registers {copy} {
+  set leaf [[$copy findITerm GCLK] getNet]
+  return [lmap iterm [$leaf getITerms] {expr {[is_register_clock $iterm] ? $iterm : [continue]}}]
+}
+
+set measured {}
+set copied_gates 0
+foreach entry $short_gates {
+  lassign $entry gate slack
+  set gate_name [$gate getName]
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  set direct 0
+  foreach iterm [$gclk_net getITerms] {
+    if {[is_register_clock $iterm]} {
+      set direct 1
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+  }
+  if {$direct} continue
+  set leaves {}
+  foreach leaf [leaf_nets $gclk_net] {
+    set registers [lmap iterm [$leaf getITerms] {expr {[is_register_clock $iterm] ? $iterm : [continue]}}]
+    set driver [net_driver $leaf]
+    if {![llength $registers] || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaves [list $leaf $driver [mean_arrival $registers]]
+  }
+  if {![llength $leaves]} continue
+  incr copied_gates
+
+  set index 0
+  foreach leaf_entry $leaves {
+    lassign $leaf_entry leaf driver target
+    set buffer [$driver getInst]
+    set copy [odb::dbInst_create $block $leaf_gate_master "${gate_name}_leaf$index"]
+    lassign [$buffer getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+    set feed [[$buffer findITerm A] getNet]
+    $driver disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    [$copy findITerm GCLK] connect $leaf
+    [$copy findITerm CLK] connect $feed
+    lappend measured [list $copy $target 0.0]
+    incr index
+  }
+
+  # The gate's place in the branch
+  set clock_net [[$gate findITerm CLK] getNet]
+  lassign [$gate getLocation] x y
+  set middle [odb::dbNet_create $block "${gate_name}_root_net"]
+  $middle setSigType CLOCK
+  foreach {master suffix input output} [list [lindex $root_masters 0] root0 $clock_net $middle \
+                                             [lindex $root_masters 1] root1 $middle $gclk_net] {
+    set buffer [odb::dbInst_create $block $master "${gate_name}_$suffix"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    if {$output eq $gclk_net} {
+      foreach iterm [$gate getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+          $iterm disconnect
         }
       }
+      odb::dbInst_destroy $gate
     }
-  }
-  return $found
-}
-
-set candidates {}
-foreach net_name [lsort -unique [lmap entry $macro_gates {lindex $entry 3}]] {
-  foreach net [tree_nets [$block findNet $net_name]] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [regexp {^INV} [[[$driver getInst] getMaster] getName]]} continue
-    set latest_load 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set latest_load [expr {max($latest_load, [clock_arrival $pin])}]
-    }
-    dict lappend candidates $net_name [list $net {*}[iterm_xy $driver] $latest_load]
+    [$buffer findITerm Y] connect $output
   }
 }
-foreach entry $macro_gates {
-  lassign $entry gate_name name macro_pin net_name
-  set gate [$block findInst $gate_name]
-  set gate_clock [$gate findITerm CLK]
-  set gate_pin [sta::find_pin "$gate_name/CLK"]
-  set sink [sta::find_pin "$name/$macro_pin"]
-  lassign [iterm_xy $gate_clock] pin_x pin_y
-  set target [launch_arrival $name]
-  set nearby {}
-  foreach candidate [dict get $candidates $net_name] {
-    lassign $candidate net x y arrival
-    lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $arrival]
+puts [format "cts: %d gates short of %.0f ps at their enable, %d moved to %d leaves" \
+  [llength $short_gates] $leaf_gate_slack $copied_gates [llength $measured]]
+
+# Late leaves
+# A copy is slower than the leaf buffer it replaced on a heavy leaf. Such a
+# copy goes to a stronger gate, and a branch whose leaves still land late
+# on average loses the first of its two root buffers.
+estimate_parasitics -placement
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set resized 0
+foreach entry $measured {
+  lassign $entry copy target
+  if {[mean_arrival [leaf_registers $copy]] - $target > 8.0} {
+    $copy swapMaster $strong_gate
+    incr resized
   }
-  set nearby [lsort -integer -index 0 $nearby]
-
-  # Gate on the nearest net first, to measure its delay
-  lassign [lindex $nearby 0] distance best
-  $gate_clock connect $best
-  estimate_parasitics -placement
-  set stage_delay [expr {[clock_arrival $sink] - [clock_arrival $gate_pin]}]
-
-  # Then the net within reach whose loads' arrival plus that delay comes
-  # nearest the target, a far net counting 0.5 ps/um worse
-  if {$target ne "none"} {
-    set ranked {}
-    foreach candidate $nearby {
-      lassign $candidate far net arrival
-      if {[dbu_um $far] > 60} break
-      set miss [expr {abs($arrival + $stage_delay - $target) + 0.5 * max(0, [dbu_um $far] - 20)}]
-      lappend ranked [list $miss $far $net]
-    }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] miss distance best
-    $gate_clock disconnect
-    $gate_clock connect $best
-    estimate_parasitics -placement
+}
+estimate_parasitics -placement
+set shortened 0
+foreach entry $short_gates {
+  set gate_name [[lindex $entry 0] getName]
+  set root0 [$block findInst "${gate_name}_root0"]
+  if {$root0 eq "NULL"} continue
+  set late 0.0
+  set count 0
+  foreach copy_entry $measured {
+    lassign $copy_entry copy target
+    if {![string match "${gate_name}_leaf*" [$copy getName]]} continue
+    set late [expr {$late + [mean_arrival [leaf_registers $copy]] - $target}]
+    incr count
   }
+  if {!$count || $late / $count <= 12.0} continue
+  set clock_net [[$root0 findITerm A] getNet]
+  set middle [[$root0 findITerm Y] getNet]
+  set root1 [$block findInst "${gate_name}_root1"]
+  [$root0 findITerm A] disconnect
+  [$root0 findITerm Y] disconnect
+  odb::dbInst_destroy $root0
+  [$root1 findITerm A] disconnect
+  odb::dbNet_destroy $middle
+  [$root1 findITerm A] connect $clock_net
+  incr shortened
+}
+puts "cts: $resized leaf gates on heavy leaves made stronger, $shortened branches one root buffer shorter"
 
-  # Buffers ahead of the gate while the macro is still early by over half
-  # a buffer's delay
-  set arrival [clock_arrival $sink]
+# Buffers ahead of the copies that are still early
+estimate_parasitics -placement
+set buffered 0
+for {set round 0} {$round < 3} {incr round} {
   set added 0
-  set buffer_delay 20.0
-  while {$target ne "none" && $target - $arrival > $buffer_delay / 2 && $added < 8} {
-    set net [$gate_clock getNet]
-    set buffer_name "macro_gate_delay_[regsub -all {\W} $gate_name _]_$added"
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
-      -load_pins [list $gate_pin] -location [list [dbu_um $pin_x] [dbu_um $pin_y]] \
+  foreach entry $measured {
+    lassign $entry copy target delay
+    if {$target - [mean_arrival [leaf_registers $copy]] < 12.0} continue
+    set clock_pin [sta::find_pin "[$copy getName]/CLK"]
+    lassign [iterm_xy [$copy findITerm CLK]] x y
+    set buffer_name "leaf_gate_delay_[regsub -all {\W} [$copy getName] _]_$round"
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [[[$copy findITerm CLK] getNet] getName]] \
+      -load_pins [list $clock_pin] -location [list [dbu_um $x] [dbu_um $y]] \
       -buffer_name $buffer_name -net_name "${buffer_name}_net"
-    set later [clock_arrival $sink]
-    if {$later - $arrival < 1.0} {
-      puts "cts: no buffer went in ahead of $gate_name"
-      break
-    }
-    set buffer_delay [expr {$later - $arrival}]
-    set arrival $later
+    [[$copy findITerm CLK] getNet] setSigType CLOCK
     incr added
   }
-  puts [format "cts: %s/%s gated by %s on %s, %.1f um away, %d buffers, gate %.1f ps, clock %.1f ps, launching registers %s ps" \
-    $name $macro_pin $gate_name [$best getName] [dbu_um $distance] $added $stage_delay $arrival \
-    [expr {$target eq "none" ? "none" : [format %.1f $target]}]]
+  incr buffered $added
+  if {!$added} break
+  estimate_parasitics -placement
+}
+set leads {}
+foreach entry $measured {
+  lassign $entry copy target delay
+  lappend leads [expr {[mean_arrival [leaf_registers $copy]] - [clock_arrival [sta::find_pin "[$copy getName]/CLK"]]}]
+}
+if {[llength $leads]} {
+  puts [format "cts: leaf gates hung on the free clock with %d buffers ahead, lead over their registers %.1f to %.1f ps" \
+    $buffered [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
 # Spare clock gates back on the tree
 # Each spare gate takes the nearest net of the free clock that arrives about
-# a gate's delay (45 ps) ahead of the median register, as the design's own
-# gates do, so that spare flops that a fix clocks land near the median.
+# the LVT spare gate's delay (32 ps) ahead of the median register, so that
+# spare flops that a fix clocks land near the median.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set arrivals {}
@@ -575,7 +664,7 @@ dict for {net_name sinks} [register_leaves] {
   }
 }
 set arrivals [lsort -real $arrivals]
-set spare_target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 45.0}]
+set spare_target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 32.0}]
 set spare_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [clock_domain $net] ne "root"} continue
@@ -617,6 +706,112 @@ foreach gate $spare_gates {
 puts [format "cts: %d spare clock gates on free-clock nets arriving near %.1f ps, the farthest %.1f um away" \
   [llength $spare_gates] $spare_target $farthest]
 
+# Macro clock gates back on the register tree
+# Each gate's clock pin is fed from a net of the old clock, a trunk net or a
+# leaf, chosen so that the macro's clock pin lands on the mean arrival at
+# the registers that launch the macro's inputs. The gate's own delay is
+# about a tree level, so a trunk net often serves best. Buffers go in ahead
+# of the gate if even the latest net is early.
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net ne $root} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set candidates {}
+foreach net_name [lsort -unique [lmap entry $macro_gates {lindex $entry 3}]] {
+  foreach net [tree_nets [$block findNet $net_name]] {
+    set driver [net_driver $net]
+    # a delay chain's weak buffer is slowed by the gate it takes
+    if {$driver eq "NULL" || ![regexp {^BUFx(8|12)} [[[$driver getInst] getMaster] getName]]} continue
+    set latest_load 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set latest_load [expr {max($latest_load, [clock_arrival $pin])}]
+    }
+    dict lappend candidates $net_name [list $net {*}[iterm_xy $driver] $latest_load]
+  }
+}
+foreach entry $macro_gates {
+  lassign $entry gate_name name macro_pin net_name
+  set gate [$block findInst $gate_name]
+  set gate_clock [$gate findITerm CLK]
+  set gate_pin [sta::find_pin "$gate_name/CLK"]
+  set sink [sta::find_pin "$name/$macro_pin"]
+  lassign [iterm_xy $gate_clock] pin_x pin_y
+  set target [launch_arrival $name]
+  set nearby {}
+  foreach candidate [dict get $candidates $net_name] {
+    lassign $candidate net x y arrival
+    lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $arrival]
+  }
+  set nearby [lsort -integer -index 0 $nearby]
+
+  # Gate on the nearest net first, to measure its delay
+  lassign [lindex $nearby 0] distance best
+  $gate_clock connect $best
+  estimate_parasitics -placement
+  set stage_delay [expr {[clock_arrival $sink] - [clock_arrival $gate_pin]}]
+
+  # Then the net within reach whose loads' arrival plus that delay comes
+  # nearest the target, a far net counting 1 ps/um worse past 10 um
+  if {$target ne "none"} {
+    set ranked {}
+    foreach candidate $nearby {
+      lassign $candidate far net arrival
+      if {[dbu_um $far] > 40} break
+      set miss [expr {abs($arrival + $stage_delay - $target) + 1.0 * max(0, [dbu_um $far] - 10)}]
+      lappend ranked [list $miss $far $net]
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] miss distance best
+    $gate_clock disconnect
+    $gate_clock connect $best
+    estimate_parasitics -placement
+  }
+
+  # Buffers ahead of the gate while the macro is still early by over half
+  # a buffer's delay
+  set arrival [clock_arrival $sink]
+  set added 0
+  set buffer_delay 20.0
+  while {$target ne "none" && $target - $arrival > $buffer_delay / 2 && $added < 8} {
+    set net [$gate_clock getNet]
+    set buffer_name "macro_gate_delay_[regsub -all {\W} $gate_name _]_$added"
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
+      -load_pins [list $gate_pin] -location [list [dbu_um $pin_x] [dbu_um $pin_y]] \
+      -buffer_name $buffer_name -net_name "${buffer_name}_net"
+    set later [clock_arrival $sink]
+    if {$later - $arrival < 1.0} {
+      puts "cts: no buffer went in ahead of $gate_name"
+      break
+    }
+    set buffer_delay [expr {$later - $arrival}]
+    set arrival $later
+    incr added
+  }
+  puts [format "cts: %s/%s gated by %s on %s, %.1f um away, %d buffers, gate %.1f ps, clock %.1f ps, launching registers %s ps" \
+    $name $macro_pin $gate_name [$best getName] [dbu_um $distance] $added $stage_delay $arrival \
+    [expr {$target eq "none" ? "none" : [format %.1f $target]}]]
+}
+
 # Timing with the built tree
 # The port budgets follow the tree's mean arrival, so the SDC is read again.
 set ::clock_tree_built 1
@@ -648,7 +843,12 @@ report_corners 7_cts_before_repair
 # difference between estimated and extracted wires.
 # CPE_CTS_REPAIR=0 leaves the tree as built, for a study of a placement that
 # is far from closure, where the repair would run for hours.
+if {[llength $slvt_cells]} {
+  unset_dont_use $slvt_cells
+}
 if {![info exists ::env(CPE_CTS_REPAIR)] || $::env(CPE_CTS_REPAIR)} {
+  # the leaf gates' enables fan out further than at placement
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -skip_pin_swap -verbose
   hold_slvt_cap cts
   repair_timing -hold -hold_margin 5 -verbose
@@ -664,4 +864,6 @@ estimate_parasitics -placement
 report_corners 7_cts
 report_design_area
 
+# supplies of the cells made here by odb
+global_connect
 write_db [file join $results 7_cts.odb]

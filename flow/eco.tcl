@@ -37,38 +37,11 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 
-proc report_corners {stage} {
-  global reports
-  set report [file join $reports ${stage}_timing.txt]
-  set channel [open $report w]
-  foreach {corner side} {slow max fast max slow min fast min} {
-    set scene [sta::find_scene $corner]
-    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    set line [format "%s: %s %s WNS %.1f ps TNS %.1f ps" $stage $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack $tns]
-    puts $line
-    puts $channel $line
-  }
-  close $channel
-  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
-  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-}
-
-# Extracted parasitics, as sign-off reads them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef [file join $results 10_eco_before.spef]
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-report_corners 10_eco_before
-
 # Decap and fill
-# Decap goes in only after the ECO's hold buffers are legalized, since in the
-# free sites before the repair it would leave them no room. The placer must
-# close every gap, so fill cells take what the decap cells leave.
+# In a repaired database decap goes in only after the hold buffers are
+# legalized, since in the free sites before the repair it would leave them no
+# room. The placer must close every gap, so fill cells take what the decap
+# cells leave.
 proc place_decap {} {
   global vt_tags
   set masters {}
@@ -98,9 +71,44 @@ proc place_decap {} {
   puts [format "10_eco: %d decap cells (%.1f um2), %d fill cells" $decaps $area $fillers]
 }
 
-# Nothing to mend: the routed database goes on unchanged, with decap and fill
-# added. Those cells have no signal pin, and their first-metal shapes stay
-# inside the cell outline, so the kept wires do not change.
+# Routed database with decap and fill, kept if there is nothing to mend
+# Extraction drops the router's patches, so this copy is written ahead of it
+# and the cells are taken out again for the repair.
+place_decap
+check_placement -verbose
+set kept [file join $results 10_eco_kept.odb]
+write_db $kept
+remove_fillers
+
+proc report_corners {stage} {
+  global reports
+  set report [file join $reports ${stage}_timing.txt]
+  set channel [open $report w]
+  foreach {corner side} {slow max fast max slow min fast min} {
+    set scene [sta::find_scene $corner]
+    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    set line [format "%s: %s %s WNS %.1f ps TNS %.1f ps" $stage $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack $tns]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Extracted parasitics, as sign-off reads them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $results 10_eco_before.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corners 10_eco_before
+
+# Nothing to mend: the routed database goes on with decap and fill only
 set worst_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]],
                           [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
@@ -108,12 +116,11 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [sta::redirect_string_end]
 if {$worst_setup >= 0 && $worst_hold >= 0 && ![string match *VIOLATED* $electrical]} {
-  place_decap
-  check_placement -verbose
-  write_db [file join $results 10_eco.odb]
+  file rename -force $kept [file join $results 10_eco.odb]
   puts "10_eco: no violation on extracted parasitics, routed database kept with decap and fill"
   exit
 }
+file delete $kept
 
 # Pins, masters and places of every net before the repair
 proc net_signature {net} {
@@ -245,10 +252,13 @@ if {$incremental} {
   global_route -congestion_iterations 50 -verbose
 }
 
+
+source [file join $flow_dir reroute.tcl]
 detailed_route \
   -output_drc [file join $reports 10_eco_drc.rpt] \
   -drc_report_iter_step 5 \
   -verbose 1
+reroute_violations [file join $reports 10_eco_drc.rpt]
 
 set violations [drt::detailed_route_num_drvs]
 write_db [file join $results 10_eco.odb]

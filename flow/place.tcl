@@ -5,6 +5,31 @@ load_stage 4_scan
 
 set block [ord::get_db_block]
 
+# Ingress port registers by the west pins
+# The skid buffer and s_axis_tready take the west pins' beats. Placed freely
+# they sit with the rest of the ingress in the die's centre, 125 um from
+# their pins, so they are held in a strip beside the delay line that spans
+# the pins. The rest of the ingress stays free: held there too, it pushed
+# the tap selection's list apart (placed WNS -89.8 ps against -36.9 ps).
+set pin_ys {}
+foreach bterm [$block getBTerms] {
+  if {![string match s_axis_* [$bterm getName]]} continue
+  lappend pin_ys [[$bterm getBBox] yMin]
+}
+set line_box [[$block findInst u_idft/u_line/u_macro] getBBox]
+set port_region [odb::dbRegion_create $block ingress_ports]
+$port_region setRegionType INCLUSIVE
+set strip_x0 [expr {[$line_box xMax] + [um 2.3]}]
+odb::dbBox_create $port_region $strip_x0 [tcl::mathfunc::min {*}$pin_ys] \
+  [expr {$strip_x0 + [um 4.0]}] [expr {[tcl::mathfunc::max {*}$pin_ys] + [um 0.5]}]
+set port_group [odb::dbGroup_create $port_region ingress_ports]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress/(g_skid|skid_|u_skid_gate|s_axis_tready)} [$inst getName]]} {
+    $port_group addInst $inst
+  }
+}
+puts "place: [llength [$port_group getInsts]] ingress port cells held by the west pins"
+
 global_placement -density 0.6
 
 # Scan chains

@@ -98,10 +98,12 @@ if {$step eq "global"} {
   # Detailed route
   # The router's own report is written every five passes, so that a run
   # that does not converge can be judged before it ends.
+  source [file join $flow_dir reroute.tcl]
   detailed_route \
     -output_drc [file join $reports 9_route_drc.rpt] \
     -drc_report_iter_step 5 \
     -verbose 1
+  reroute_violations [file join $reports 9_route_drc.rpt]
 
   # The kit's technology LEF has no antenna rules, so this is only a record.
   check_antennas -report_file [file join $reports 9_route_antennas.txt]

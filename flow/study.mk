@@ -10,12 +10,19 @@
 STUDY ?= build/study
 STUDY_RUN := $(STUDY)/run
 STUDY_ENV := CPE_PERIOD=833 CPE_VT="L R SL"
-STUDY_MAKE := CPE_CTS_REPAIR=0 $(MAKE) --no-print-directory RUN=$(STUDY_RUN) ORFS_WORK=$(STUDY)/orfs \
-  EARLY=$(STUDY)/early $(STUDY_ENV)
+STUDY_CTS_REPAIR ?= 0
+STUDY_MAKE := $(if $(filter 0,$(STUDY_CTS_REPAIR)),CPE_CTS_REPAIR=0) $(MAKE) --no-print-directory \
+  RUN=$(STUDY_RUN) ORFS_WORK=$(STUDY)/orfs EARLY=$(STUDY)/early $(STUDY_ENV)
 STUDY_OPENROAD := $(STUDY_ENV) openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: study study-flow study-early study-clocks study-paths study-picture
+.PHONY: study study-flow study-early study-clocks study-paths study-picture trial
 study: study-early study-clocks study-paths study-picture
+
+# A trial round of the speed grade: the same readings on a tree with its
+# repair, in a folder of its own (TRIAL)
+TRIAL ?= build/trial
+trial:
+	$(MAKE) --no-print-directory study-early study-clocks study-paths STUDY=$(TRIAL) STUDY_CTS_REPAIR=1
 
 study-flow:
 	$(STUDY_MAKE) cts

@@ -285,6 +285,63 @@ last beat accepted to ``block_valid``                           89
 first beat accepted to ``block_valid``, beats back to back      152
 ==============================================================  ============
 
+Delay line accesses
+-------------------
+
+The 32-sample line of stage 1 is the two-port macro. It is read two steps
+ahead into a register and written one step behind from a register. With
+element i of a frame in the input register, a step writes element i-1 at
+address i-1 and reads address i+2 for element i+2, both modulo 32. In the
+first half of a frame an element is written as it arrives, and the read
+returns the difference that the frame before left at that address. In the
+second half the read returns element i-32 of the same frame, and the
+difference takes its place. So element n of a frame is written at index n+1
+and read back at index n+30, modulo 64, and the reads at index 0 to 29 and
+the write at index 0 belong to the frame before.
+
+A frame that no block entered carries only zero samples. It writes zeros in
+its first half, reads them back in its second half and writes zero
+differences, which the next frame reads in its first half. None of these
+accesses is needed, so the line skips them as follows. The first-half reads
+of such a frame are still made, because they return the differences of the
+frame before, which may hold a block.
+
+========  ================================  ================================
+Index     Write skipped when                Read skipped when
+========  ================================  ================================
+0         the frame before had no block     the frame before had no block
+1 to 29   this frame has no block           the frame before had no block
+30 to 63  this frame has no block           this frame has no block
+========  ================================  ================================
+
+A read is skipped exactly when the write of its word was skipped, so a line
+written at every step would return zero there. The wrapper answers a skipped
+read with zero in the cycle in which the macro would deliver the word, and
+keeps zero on its output until the next read, as the macro's output keeps
+the word it read last. The read skid buffer therefore still receives one
+word for every step, and it queues and drains them as before. Apart from the
+first block after a reset, described below, every register of the transform
+holds the same value in every cycle as with a line accessed at every step.
+
+A restart comes only when neither the frame at the input nor the frame
+before it has a block, and that frame before has run to its end, because the
+frame after a restart always holds a block. Every word of the line is then
+zero. A restart keeps both frame flags, so the step that starts the next
+block skips its read and write, and that block's first-half reads return
+zero. After a reset the line holds unknown words or those of an earlier
+block, so the frame ahead of the first block counts as one with a block and
+its accesses are made. Those reads feed only bins of that empty frame, which
+leave with ``bin_valid`` low, so after a reset in mid-traffic they may see
+older words than a line accessed at every step, with no effect on any
+output.
+
+The flags of the frame at the input and of the frame before, and the read
+and write flags of the next step, are registers loaded with the element
+counters and held by the stall. Each port's enable is the step and one of
+those registers. In the workload a block that arrives alone takes 142 steps,
+64 with its beats and 78 to push its bins out, and each port is accessed in
+64 of them.
+
 Schedule
 --------
 
@@ -472,7 +529,8 @@ output register's control bits, ``m_axis_tlast`` and ``m_axis_tuser``, also
 reset from stage 1, so that no control output is unknown after reset;
 ``m_axis_tdata`` has no reset. Clock
 gates are forced open while stage 2 is asserted, except the macro clock
-gates and the read skid entries, which hold no reset state.
+gates, the read skid entries and the delay line's zero answer, which hold no
+reset state.
 
 Let edge r be the first rising edge at which ``rst_n`` is sampled low, and
 edge q the first after it at which ``rst_n`` is sampled high.
@@ -515,17 +573,17 @@ A bank's gate is opened by the bank's chip enable, so the bank is clocked
 only in the cycles in which it is read or written: the slot read at edge 0
 and the write-back at edge 17 of each slot (edge 20 at two lanes), a
 readback, and the 256 writes of the zero sweep after reset. The delay line
-has one gate on each port, opened by that port's enable. Both enables are
-the transform's step, so the line is clocked only when the transform
-advances.
+has one gate on each port, opened by that port's enable. Each enable is the
+transform's step in the steps that access the line (section Delay line
+accesses), so a frame without a block clocks neither port.
 
 ==================  ===========  ============================  =================
 Macro               Clock pin    Gate enable                   Cycles at full load
 ==================  ===========  ============================  =================
 history bank, x4    ``clk``      ``history_enable``            2 in 24
 weight bank, x4     ``clk``      ``weight_enable``             2 in 24
-delay line          ``rclk``     ``advance`` (read port)       one per step
-delay line          ``wclk``     ``advance`` (write port)      one per step
+delay line          ``rclk``     read port enable              one per step
+delay line          ``wclk``     write port enable             one per step
 ==================  ===========  ============================  =================
 
 The enables already hold for the registered stall, so a stalled cycle
@@ -548,6 +606,11 @@ in 24 a bank's clock pin takes about 0.22 mW. These are estimates, because
 the views are abstract and typical only. They charge the small delay line
 as much as a bank, and in a real macro much of the energy goes with the
 accesses, which gating does not remove.
+
+In the workload the line's ports are clocked in 32.8% of the cycles, where
+they were clocked at every step (72.5%) before frames without a block
+skipped their accesses. By the same views that saves about 2.1 mW at
+1.0 GHz, also an estimate.
 
 Two lanes
 ---------

@@ -7,6 +7,8 @@
 // at a frame boundary with a profile half reserved for it, and after its
 // last beat we step with zero samples until its bins are out. Once nothing
 // real is in flight the element counters go back to the frame boundary.
+// The 32-sample line skips the writes of a frame without a block and the
+// reads of the zeros that such a frame left, which come back as zero.
 module cpe_idft (
   input  logic        clk,
   input  logic        reset_s1,
@@ -166,6 +168,27 @@ module cpe_idft (
   assign busy_next         = in_valid_next | middle_valid_next | (out_valid_next & (index[OUTPUT] != 6'd62));
   assign boundary_next     = index[INPUT] == 6'd62;
 
+  // Line accesses of the next step. Element n of a frame is written at
+  // index n+1 and read back at index n+30, modulo 64, so the reads at index
+  // 0 to 29 and the write at index 0 belong to the frame before. A frame
+  // without a block writes only zeros, so we skip its writes and the reads
+  // of its words.
+  logic zero_frame;
+  logic zero_frame_before;
+  logic zero_frame_next;
+  logic zero_frame_before_next;
+  logic early_read_next;
+  logic line_read_due;
+  logic line_write_due;
+  logic line_read_due_next;
+  logic line_write_due_next;
+
+  assign zero_frame_next        = boundary ? ~start : zero_frame;
+  assign zero_frame_before_next = boundary ? zero_frame : zero_frame_before;
+  assign early_read_next        = boundary | (index[INPUT] < 6'd29);
+  assign line_read_due_next     = early_read_next ? ~zero_frame_before_next : ~zero_frame_next;
+  assign line_write_due_next    = boundary ? ~zero_frame_before_next : ~zero_frame_next;
+
   // counters and frame state
   logic control_clk;
 
@@ -199,6 +222,26 @@ module cpe_idft (
       flushing     <= ~receiving_next & busy_next;
       settling     <= ~receiving_next & (busy_next | ~boundary_next);
       at_boundary  <= boundary_next;
+    end
+  end
+
+  // After a reset the line's words are unknown, so the frame ahead of the
+  // first block counts as one with a block. A restart keeps both frame
+  // flags, since it only comes after two frames without a block.
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      zero_frame        <= 1'b0;
+      zero_frame_before <= 1'b0;
+      line_read_due     <= 1'b1;
+      line_write_due    <= 1'b1;
+    end else if (restart) begin
+      line_read_due  <= 1'b0;
+      line_write_due <= 1'b0;
+    end else begin
+      zero_frame        <= zero_frame_next;
+      zero_frame_before <= zero_frame_before_next;
+      line_read_due     <= line_read_due_next;
+      line_write_due    <= line_write_due_next;
     end
   end
 
@@ -276,7 +319,8 @@ module cpe_idft (
 
   // Stage 1. The 32-sample line is the two-port macro. It is read two steps
   // ahead into a register and written one step behind from a register, so
-  // the read and write addresses are always three apart.
+  // the read and write addresses are always three apart. A skipped read is
+  // answered with zero by the wrapper in the same cycle as a macro read.
   logic [45:0] line_read;
   logic        line_valid;
   logic [45:0] parked;
@@ -298,8 +342,9 @@ module cpe_idft (
     .reset         (reset),
     .scan_en       (scan_en),
     .read_enable   (advance),
+    .read_zero     (~line_read_due),
     .read_address  (read_address),
-    .write_enable  (advance),
+    .write_enable  (advance & line_write_due),
     .write_address (write_address),
     .write_data    (line_write),
     .read_take     (advance),
@@ -494,7 +539,7 @@ module cpe_idft (
   line_ports_apart: assert property (@(posedge clk) disable iff (reset) !advance || read_address != write_address)
     else $error("delay line read and written at one address");
 
-  // after the first step exactly one line read is outstanding
+  // after the first step exactly one line word is outstanding
   logic line_primed;
 
   always_ff @(posedge clk) begin
@@ -504,9 +549,6 @@ module cpe_idft (
       line_primed <= 1'b1;
     end
   end
-
-  line_one_read: assert property (@(posedge clk) disable iff (reset) !(advance && line_primed) || line_valid)
-    else $error("delay line data missing at a step");
 
   first_at_boundary: assert property (@(posedge clk) disable iff (reset) !sample_take || sample_first == boundary)
     else $error("block start and frame boundary disagree");
@@ -531,6 +573,15 @@ module cpe_idft (
     end
   end
 
+  // word of the step before answered with zero
+  logic line_zero_due;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      line_zero_due <= ~line_read_due;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_seen && !reset) begin
       control_gate_direct: assert (control_enable == (advance_direct | restart | reset))
@@ -543,6 +594,47 @@ module cpe_idft (
         else $error("u_in_gate enable differs from in_write | discard_write | reset");
       middle_gate_direct: assert (((advance & at_boundary) | reset) == ((advance_direct & boundary) | reset))
         else $error("u_middle_gate enable differs from (advance & boundary) | reset");
+      line_read_direct: assert ((advance & line_read_due) == (advance_direct & (index[INPUT] < 6'd30 ? ~zero_frame_before : ~zero_frame)))
+        else $error("u_line read enable differs from its decode of the input index");
+      line_write_direct: assert ((advance & line_write_due) == (advance_direct & (index[INPUT] == 6'd0 ? ~zero_frame_before : ~zero_frame)))
+        else $error("u_line write enable differs from its decode of the input index");
+      line_one_read: assert (!(advance && line_primed) || (line_valid && (!line_zero_due || line_read == 46'd0)))
+        else $error("delay line word missing at a step, or a skipped read not answered with zero");
+      restart_after_zeros: assert (!restart || (zero_frame && zero_frame_before))
+        else $error("restart while the line holds words of a block");
+    end
+  end
+
+  // Shadow of the line as written at every step. A skipped write must carry
+  // zero, a skipped read must find a zero written since the reset, and every
+  // word a step takes must equal the shadow's where that word was written
+  // since the reset.
+  logic [45:0] shadow_line [32];
+  logic [31:0] shadow_written;
+  logic [45:0] shadow_word;
+  logic        shadow_known;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      shadow_line[write_address] <= line_write;
+      shadow_word                <= shadow_line[read_address];
+      shadow_known               <= shadow_written[read_address] & ~reset;
+    end
+    if (reset) begin
+      shadow_written <= '0;
+    end else if (advance) begin
+      shadow_written[write_address] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && advance) begin
+      line_write_skip_zero: assert (line_write_due || line_write == 46'd0)
+        else $error("skipped delay line write of a nonzero word at address %0d", write_address);
+      line_read_skip_zero: assert (line_read_due || (shadow_written[read_address] && shadow_line[read_address] == 46'd0))
+        else $error("skipped delay line read at address %0d, where a line written at every step holds a nonzero or older word", read_address);
+      line_word_exact: assert (!line_primed || !shadow_known || line_read == shadow_word)
+        else $error("delay line word differs from a line written at every step");
     end
   end
 `endif

@@ -43,7 +43,7 @@ study-clocks: study-flow
 	@CPE_CHECK_DB=$(STUDY_RUN)/7_cts.odb $(STUDY_OPENROAD) scripts/check_skew.tcl > $(STUDY)/skew_ss_ff.log 2>&1 || true
 	@CPE_CHECK_DB=$(STUDY_RUN)/7_cts.odb CPE_SKEW_TT=1 $(STUDY_OPENROAD) scripts/check_skew.tcl > $(STUDY)/skew_tt.log 2>&1 || true
 	@grep -h -E '^(ok|FAIL) ' $(STUDY)/skew_ss_ff.log $(STUDY)/skew_tt.log
-	@grep -q -E '^(ok|FAIL) (slow|fast) skew' $(STUDY)/skew_ss_ff.log && grep -q -E '^(ok|FAIL) typical skew' $(STUDY)/skew_tt.log
+	@grep -q -E '^(ok|FAIL) +(slow|fast) skew' $(STUDY)/skew_ss_ff.log && grep -q -E '^(ok|FAIL) +typical skew' $(STUDY)/skew_tt.log
 	@for corner in SS TT FF; do \
 	  CPE_STUDY_DB=$(STUDY_RUN)/7_cts.odb CPE_STUDY_CORNER=$$corner $(STUDY_OPENROAD) flow/study_ports.tcl \
 	    > $(STUDY)/ports_$$corner.log 2>&1 || { grep FAIL $(STUDY)/ports_$$corner.log; exit 1; }; \

@@ -261,3 +261,36 @@ something has a record beside this table.
      - 142,269
      - 43,025
      - main_1.3_1g0.rst
+   * - speed grade, round 6 (tree stage of ``4aecc31`` on the RTL of ``c68bc38``)
+     - ``4aecc31``
+     - clock tree with its repair
+     - -24.3
+     - -198.0
+     - -28.9 (SS), -16.6 (FF)
+     - not routed
+     - not routed
+     - 135,211
+     - 43,025
+     - speed_grade.rst
+   * - speed grade, round 4 routed trial
+     - ``c162055`` RTL, tree of round 4
+     - GDS, SIGNOFF FAIL at 1.2 GHz (slack, clocks, record) and 1.0 GHz (clocks, record, two stale pending rows)
+     - -5.5 (2 endpoints, sign-off at 833 ps)
+     - -8.6
+     - passes (sign-off)
+     - 0
+     - 0
+     - 143,868
+     - 43,025
+     - speed_grade.rst
+   * - speed grade, round 7 (``make trial``)
+     - ``f9c03f0``
+     - clock tree with its repair
+     - -40.3
+     - -550.1
+     - +6.1 (SS), -7.9 (FF)
+     - not routed
+     - not routed
+     - 141,254
+     - 43,025
+     - speed_grade.rst

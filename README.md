@@ -13,8 +13,9 @@ release 1.3, is in progress on the main branch.
 
 The signed-off release is 1.2.1 (commit `a2c6c1a`, sign-off run at `824b65a`,
 `runs/release_1.2.1.rst`): SIGNOFF PASS on its base and on its metal change.
-The main branch holds the function of release 1.3 and a timing study at
-833 ps. Its layout follows with the speed grade and is not signed off.
+The main branch holds release 1.3 in progress: its function, the RTL and
+flow changes for 833 ps, and the trial rounds that measure them
+(`runs/speed_grade.rst`). Its layout is not signed off.
 
 <img src="doc/routed.png" alt="Routed layout" width="560">
 
@@ -28,11 +29,13 @@ reserved for the SoC.
 
 Release 1.3 is the block's 1.2 GHz grade on a new mask set, with the same
 outline, pins and function as release 1.2.1 (plan, section Speed grade at
-1.2 GHz). Its function has landed; its timing closure has not. The figures
-of this section come from the function's sign-off groups on the tree of
-commit `40e9f16` and from `make study` with the flow inputs of commit
-`7f24af0`, read by the study scripts of the commit that adds
-`runs/speed_grade_study.rst`.
+1.2 GHz). Its function has landed, and the RTL and flow changes for 833 ps
+have been tried in rounds up to the clock tree with its repair and in one
+routed trial signed off in both configurations; closure and the release
+run have not run. The function's figures come from its
+sign-off groups on the tree of commit `40e9f16`, the study's from `make
+study` with the flow inputs of commit `7f24af0`, and the trial rounds'
+from the runs that `runs/speed_grade.rst` names.
 
 - The drop rule of the command queue and `DROPS` at `READ_REG` address 0x7,
   made in metal in release 1.2.1, are now in the RTL (`rtl/cpe_ingress.sv`),
@@ -110,21 +113,91 @@ tree stage hung on a late net. The spares stage placed 49 groups, not 48,
 on both the study's placement and the 1.0 GHz placement of the new RTL
 (open items below).
 
-`make signoff` on the main branch builds the new RTL on the release 1.2 flow
-at 1.0 GHz and signs it off with `signoff/cardigan_cpe.toml`. That layout is
-not a release: it stands until the speed grade replaces it. One such run
-at commit `7f24af0` (`runs/main_1.3_1g0.rst`) ended with
+### Trial rounds at 833 ps
+
+The study's causes were taken in its order (`runs/speed_grade.rst`):
+
+- Clock gate enables. The transform's counter decodes, the ingress's
+  beat-count decodes and the tap list's next-bin ranking come from
+  registers loaded with their state and held by the stall; port, skid
+  buffer, stall and reset terms enter last, and each changed enable is
+  asserted equal to its direct form on every locked run (R13-6). The egress
+  output register's enable takes `m_axis_tready` in its last cell (R13-7).
+  In the flow, each gate whose enable is short after the tree moves to the
+  leaves of its branch: a copy replaces each leaf buffer, two buffers take
+  the gate's place, so the gate's clock leads its registers only by the
+  copy's own delay.
+- The lanes' weight update takes one register at four lanes, and the bank
+  write lands at edge 17 of the 20-cycle bound (R13-1, specification
+  section Slot timing).
+- The skid buffer and `s_axis_tready` sit in a strip by the west pins.
+- SLVT stays out of the tree; the repair steps use it within 27%.
+- The spares stand on 48 fixed sites from the floorplan, LVT but for the
+  delay cell and the ties (R13-2).
+
+| Figure at SS (flow's estimate) | Study, tree without repair | Round 6, tree with its repair | Round 7, tree with its repair | Bar |
+|---|---|---|---|---|
+| Synthesized cells | 122,008 | 123,418 | 123,403 | 150,000 |
+| Setup WNS, failing endpoints | -250.9 ps, 1,668 | -24.3 ps, 90 | -40.3 ps, 101 | go on within about 40 ps |
+| Worst clock gate enable | -250.9 ps | -10.6 ps | -0.5 ps | 0 |
+| Skew SS, TT, FF | 135.1, 105.6, 75.0 ps | 91.3, 73.4, 58.6 ps | 77.9, 61.0, 48.4 ps | 80 ps |
+| Port register spread SS, TT, FF | 20.3, 16.1, 14.0 ps | 35.7, 29.7, 26.4 ps | 30.2, 26.8, 24.9 ps | 35 ps working bar |
+| SLVT share after the tree | 3.05% | 3.48% | 3.95% | 28% |
+
+Round 6 ran the tree stage of commit `4aecc31` on the RTL of commit
+`c68bc38`; round 7 is `make trial` at commit `f9c03f0`, with the delay
+line's skipped accesses, from its own synthesis and placement. On round 7
+skew and the port spread meet their bars and setup sits at the working
+bar; the tap selection's list keys into its threshold products (-40.3 ps)
+and `m_axis_tready` into the egress's new `beat_waiting` register
+(-37.6 ps) are the classes to take next.
+
+Round 4's tree (the same RTL) was taken on through routing, the ECO and
+finishing as a trial, and both configurations signed it off in full
+(`runs/speed_grade.rst`, section Round 4 routed):
+
+| Figure | 1.2 GHz configuration | 1.0 GHz configuration |
+|---|---|---|
+| Verdict | SIGNOFF FAIL: 27 passed; failed slack, clocks, record | SIGNOFF FAIL: 26 passed; failed slack and routing (pending rows that no longer fail), clocks, record |
+| Setup at SS | -5.5 ps on 2 of 30,700 endpoints (the tap selection's square) | +161.5 ps |
+| Hold, routing, drc, lvs, ir, gatesim, equiv | pass | pass |
+| Power at TT (estimate) | 61.27 mW, goal 62.4 mW | 51.31 mW, goal 52.0 mW |
+| Port skew at SS | 48.5 ps, bar 41.65 ps | passes, bar 50 ps |
+| Clock slew at TT | 78.1 ps on 16 pins, bar 60 ps | the same |
+| Own skew check, SS, TT, FF | 108.1, 75.9, 54.2 ps, bar 80 ps | |
+
+<img src="doc/speed_grade_routed.png" alt="Routed trial at 833 ps" width="560">
+
+The picture is the trial's GDS, M2 to M7, drawn as `make routed-picture`
+draws a release's. That trial is no release: its RTL predates the delay line's skipped
+accesses (about 2.1 mW less at 1.0 GHz by estimate), and the full pass
+still has to close the square, the port skew, the own skew and the 16 slow
+clock pins, all but the first set by single late registers and one long-leaf
+buffer of the free registers' tree.
+
+### Sign-off on the main branch
+
+`make signoff` on the main branch now builds the speed grade: the RTL at
+833 ps with SLVT open and the tree stage above, then signs the one
+database off with `signoff/cardigan_cpe_1g2.toml` and
+`signoff/cardigan_cpe.toml` side by side, and runs the own checks. It has
+not run on this flow from a clean checkout; the routed trial above is the
+nearest run. Before it, the main branch's full run built the release 1.3
+RTL on the release 1.2 flow at 1.0 GHz, at commit `7f24af0`
+(`runs/main_1.3_1g0.rst`), and ended with
 
     SIGNOFF FAIL cardigan_cpe (not signed off): 28 passed; failed: routing, slack; not applicable: frozen, antenna, levels, faults
 
 with setup at SS -2.1 ps on one endpoint of the transform, one M6 spacing
 fault between VSS and `s_axis_tuser[13]` that the ECO stage's route left,
 and the own checks `skew` (125.4 ps at SS) and `spares` (49 groups) failing.
-Each is listed with its figure in `signoff/pending`, so `make signoff` on the
-main branch now ends with SIGNOFF OPEN; the check of the spares' damaged
-input still fails, since with 49 groups the copy with one group removed
-meets the plan's count. Power was 50.21 mW at TT (estimate) and port skew
-11.9 ps at SS.
+On the routed trial the setup miss and the M6 fault no longer occur, and
+the spares' miss is closed at its cause: the fixed sites give 48 groups on
+any placement of the floorplan, the farthest logic cell 32.7 um from a
+group on the trial's final database, and the check fails on the copy with
+one group removed. Those three rows left `signoff/pending`, which now lists
+the trial's misses with their figures. Power was 50.21 mW at TT (estimate)
+and port skew 11.9 ps at SS.
 
 ## Release 1.2.1
 
@@ -312,8 +385,9 @@ locked limits, make `build/` an empty folder and run `make signoff`:
 `f1b40b5` for release 1.0, `9db0107` for release 1.1, `ab7d789` for
 release 1.2 and `a2c6c1a` for release 1.2.1, which rebuilds the 1.2 base
 and then the metal change on it (`build/eco_drops/`). The main branch's
-`make signoff` builds the release 1.3 RTL at 1.0 GHz, which is no release. Each release's
-figures repeat at the thread counts of its Makefile. The ECO stage's detailed route takes about 24 GB, so no second
+`make signoff` builds release 1.3 in progress at 833 ps, which is no
+release. Each release's figures repeat at the thread counts of its
+Makefile. The ECO stage's detailed route takes about 24 GB, so no second
 route should run beside it on a 48 GB machine.
 
 The hand-off views are rebuilt with `make views` (part of `make signoff`)
@@ -380,23 +454,29 @@ the 1.0 GHz synthesis):
 ## Open items and what was not checked
 
 Release 1.2.1 has nothing open. On the main branch, `signoff/pending` lists
-the misses of the release 1.3 RTL's layout at 1.0 GHz, which the speed grade
-replaces (`runs/main_1.3_1g0.rst`): setup at SS (-2.1 ps on one endpoint),
-one M6 spacing fault, the own skew check (125.4 ps at SS) and the own spare
-check. The spares stage places 49 groups there, not the plan's 48, and 213
-logic cells lie up to 45.6 um from a complete group against the 35 um of the
-plan, since the stage's site rule follows the placement; the check of its
-damaged input then fails too. The speed grade chooses the spares' sites,
-kinds and Vt (review item R13-2). There is no
-`tb/pending` list. What the checks leave out, and the weaknesses that stay:
+the misses of the speed grade's routed trial (`runs/speed_grade.rst`):
+setup at SS in the 1.2 GHz configuration (-5.5 ps on 2 endpoints), its
+port skew (48.5 ps against 41.65 ps), the clock slew at TT of 16 pins in
+both (78.1 ps against 60 ps), the record, which holds release 1.2.1's
+figures, and the own skew check (108.1 ps at SS). There is no `tb/pending`
+list. What the checks leave out, and the weaknesses that stay:
 
-- Release 1.3's timing at 833 ps is read only in the study: placement and
-  a clock tree without repair after it, placement parasitics, no routing
-  (`runs/speed_grade_study.rst`). Nothing of the 1.2 GHz configuration ran
-  beyond its early sign-off on the study's placement.
-- On the study's tree the skew misses its 80 ps bar at SS (135.1 ps) and TT
-  (105.6 ps), because the tree stage hung lane 3's two bank clock gates on a
-  late net; the registers alone spread 67.3 ps at SS.
+- Release 1.3 at 833 ps has been routed and signed off only as a trial, on
+  the RTL before the delay line's skipped accesses and the tree stage of
+  round 4; the main branch's `make signoff` has not run on its flow.
+- On the last round's tree (round 7) skew and the port spread meet their
+  bars and setup misses by 40.3 ps on 101 endpoints before routing; the
+  routed trial of round 4 missed the skew bar (108.1 ps at SS) after
+  routing, so skew is to be read again on the routed database.
+- The power of the speed grade was measured only on the routed trial:
+  51.31 mW at 1.0 GHz and 61.27 mW at 1.2 GHz against goals of 52.0 and
+  62.4 mW, before the delay line's saving, from typical-only SRAM views
+  (estimates).
+- No bench run queues read data in a lane's skid buffer any more: the
+  update stage moved the readback that met the stall in `stall_block`, so
+  review item DR-7 stands untested on this RTL and a control mutant
+  (lane 3's history skid buffer's pop stuck) survives (`tb/README.rst`).
+  The bench is locked for the speed grade.
 - The port register spread at the first tree is the study's own estimate
   (`flow/study_ports.tcl`), which read release 1.2's tree within 1 ps of
   sign-off's port skew on the routed database; sign-off itself reads port
@@ -408,20 +488,22 @@ kinds and Vt (review item R13-2). There is no
   which charge every clock edge the same energy whether or not the macro is
   enabled. The saving of the macro clock gates is therefore an estimate; in
   a real macro much of the energy goes with the accesses, which gating keeps.
-- The transform still reads and writes its delay-line macro in the empty
-  frames that flush a block's bins out, about 78 of every 142 steps in the
-  workload. Leaving those accesses out would save an estimated 1.7 mW; it
-  needs enables from the frame records and a change to the read skid
-  buffer's use, and is left for a later release (`runs/power_recovery.rst`).
+- Release 1.2.1 reads and writes its delay-line macro in the empty frames
+  that flush a block's bins out, about 78 of every 142 steps in the
+  workload. The main branch's RTL skips those accesses (specification,
+  section Delay line accesses): on the workload the line's two clock pins
+  take 32,801 edges in place of 72,548, an estimated 2.14 mW at 1.0 GHz and
+  2.56 mW at 1.2 GHz from the macro's typical view. Sign-off's power group
+  has not run on it.
 - The history banks' write data changes between accesses, since the idle
   bank port shows the write-back registers. The macro pins' whole power is
   0.07 mW in all nine views, so this was measured and left.
-- The ECO stage's branch for a routed database with nothing to mend writes
+- The ECO stage's branch for a routed database with nothing to mend wrote
   it after extraction, which drops the router's patches; a trial on release
-  1.1's database gave thousands of M2 area and V1 enclosure errors. No
-  release has taken that branch, since each ECO had hold misses to mend, and
-  the fix (write the routed copy with decap and fill ahead of the
-  extraction) waits for the next change to the flow.
+  1.1's database gave thousands of M2 area and V1 enclosure errors. The
+  stage now writes the routed copy with decap and fill ahead of the
+  extraction and keeps it when nothing is to be mended. No run has taken
+  the branch since.
 - The router's own checker finds 499 markers at 179 places on the release
   1.2 final database that the router did not report. Each lies on a
   boundary of the checker's 7-gcell blocks, and the GDS has continuous,
@@ -480,9 +562,10 @@ kinds and Vt (review item R13-2). There is no
   so paths through the macros are estimates.
 - The kit has no antenna rules, so `signoff` reports antenna as N/A.
 - Four mutants of the main draw and three of the control draw survive the
-  bench (`tb/README.rst`, section Surviving mutants); one of them, bit 14 of
-  the block counter, would need a run of 16,384 blocks, which the bench does
-  not have. The draw of release 1.2 is that of release 1.1, at exactly the
+  bench on the main branch's RTL (`tb/README.rst`, section Surviving
+  mutants); one of them, bit 14 of the block counter, would need a run of
+  16,384 blocks, which the bench does not have, and one is the skid buffer
+  gap above. The draw of release 1.2 is that of release 1.1, at exactly the
   bar, and each survivor was read again and left with its reason.
 
 ## Layout of the repository
@@ -517,14 +600,16 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs, side by side on four threads each, `signoff run
-signoff/cardigan_cpe.toml --only lock,design,bench,coverage,mutants` and the
-flow through detailed placement (which fails on an unconstrained endpoint, a
+signoff/cardigan_cpe_1g2.toml --only lock,design,bench,coverage,mutants` and
+the flow at 833 ps through detailed placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
-and the macro clock check with its damaged RTL; it also validates the 1.2 GHz
-configuration. Through `.ci/run` on a clean clone it took 829 s at commit
-`dba6cd8` (the function of release 1.3 and the study), 947 s for release 1.2.1, 869 s for release 1.2
+and the macro clock check with its damaged RTL; it also validates the 1.0 GHz
+configuration. Through `.ci/run` on a clean clone it took 1,258 s with the
+speed grade's RTL and flow (the commits that add `runs/speed_grade.rst`),
+829 s at commit `dba6cd8` (the function of release 1.3 and the study), 947 s
+for release 1.2.1, 869 s for release 1.2
 with the release run's checks beside it, and 1,018 s for release 1.1 with
 nothing beside it.
 
@@ -537,8 +622,9 @@ only in
 
 which rebuilds every result from the checkout (synthesis, floorplan, grid,
 scan, placement, clock tree, routing, ECO, finishing, GDS, the hand-off views
-and the routed picture) at 1.0 GHz, and runs `signoff run` on all groups in
-both modes at every corner, with the own checks of `scripts/checks.mk` and
+and the routed picture) at 833 ps, and runs `signoff run` on all groups in
+both modes at every corner with both grades' configurations side by side
+(one after the other with `--record`), with the own checks of `scripts/checks.mk` and
 each of them on a damaged copy, which must fail. A miss of an own check
 counts as open only where `signoff/pending` lists it. At release 1.2.1's
 commit it also builds and signs off that release's metal change; that run
@@ -555,10 +641,12 @@ final database and signs it off with `signoff/cardigan_cpe_eco.toml`
 (`runs/eco_trial.rst`); `ECO_BASE=FOLDER` starts it from another final
 folder, `make eco-picture` draws its changed nets, and
 `scripts/gds_digest.py A.gds B.gds` compares two GDS streams without their
-dates. `CPE_PERIOD=833` runs any stage at the 1.2 GHz grade's period and
-`CPE_VT="L R SL"` opens SLVT to repair, held to 27% of the cells by
-`flow/vt_cap.tcl` (the specification allows 28%). `make study` builds and
-reads the 1.2 GHz study into `build/study` (`runs/speed_grade_study.rst`).
+dates. The flow runs at 833 ps with SLVT open to repair by default,
+held to 27% of the cells by `flow/vt_cap.tcl` (the specification allows
+28%); `CPE_PERIOD=1000 CPE_VT="L R"` runs the 1.0 GHz flow alone, as releases
+up to 1.2.1 did. `make study` builds and reads the 1.2 GHz study into
+`build/study` (`runs/speed_grade_study.rst`), and `make trial TRIAL=FOLDER`
+builds a trial round with the tree's repair and reads it the same way.
 Each stage keeps its database under `build/flow/run` and reruns only when
 the content of its inputs changes. `python3 model/cpe_model.py --self-test`
 checks the model, `python3 model/gen_cases.py` regenerates the vectors,

@@ -207,6 +207,17 @@ with the tap selection's list keys into the threshold products and
 two classes to take next; the latter is a register that the egress enable
 change added, whose input comes through the FIFO's next count.
 
+Round 7's tree went on to global routing (``flow/route.tcl`` at commit
+``a67a458``): -91.2 ps and TNS -14,317.9 ps before the stage's repair,
+-61.9 ps and TNS -497.9 ps after it, hold +14.3 ps at SS and +5.0 ps at FF.
+The stage then stops at its gate, which starts detailed routing only within
+50 ps of setup. Every path over 48 ps runs from the tap list's lowest key
+(``g_list[0].key``) into the threshold product (``product_low[26..30]``):
+25 cells, all SLVT but the last, a multiply and its carry chain. That path
+wants a change in the tap selection itself, a stage derived in the
+specification or a product taken from registers a cycle ahead, before the
+next full pass.
+
 Round 4 routed
 --------------
 

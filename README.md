@@ -150,7 +150,10 @@ line's skipped accesses, from its own synthesis and placement. On round 7
 skew and the port spread meet their bars and setup sits at the working
 bar; the tap selection's list keys into its threshold products (-40.3 ps)
 and `m_axis_tready` into the egress's new `beat_waiting` register
-(-37.6 ps) are the classes to take next.
+(-37.6 ps) are the classes to take next. Global routing of round 7 left
+-61.9 ps on those products, all but one cell SLVT, so the route stage
+stopped at its 50 ps gate; the tap selection needs an RTL change there
+before the full pass.
 
 Round 4's tree (the same RTL) was taken on through routing, the ECO and
 finishing as a trial, and both configurations signed it off in full

@@ -609,8 +609,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
 and the macro clock check with its damaged RTL; it also validates the 1.0 GHz
-configuration. Through `.ci/run` on a clean clone it took 1,258 s with the
-speed grade's RTL and flow (the commits that add `runs/speed_grade.rst`),
+configuration. Through `.ci/run` on a clean clone it took 1,442 s at
+commit `a67a458` (the speed grade's RTL, flow and record; the flow's
+repair at 833 ps takes about 450 s of it), 1,258 s on the flow of
+`4aecc31` with the RTL of `c68bc38`,
 829 s at commit `dba6cd8` (the function of release 1.3 and the study), 947 s
 for release 1.2.1, 869 s for release 1.2
 with the release run's checks beside it, and 1,018 s for release 1.1 with

@@ -7,8 +7,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 NUM_CORES := 4
 
-# Release 1.3 builds one database at 833 ps that both grades sign off. The
-# configuration of the 1.2 GHz grade serves the early and RTL checks.
+# One database, closed at CPE_PERIOD, is judged by both grades' sign-off
+# configurations. The configuration of the 1.2 GHz grade serves the early
+# and RTL checks.
 SIGNOFF_CONFIG ?= signoff/cardigan_cpe_1g2.toml
 SIGNOFF_CONFIGS ?= signoff/cardigan_cpe_1g2.toml signoff/cardigan_cpe.toml
 RUN ?= build/flow/run
@@ -27,9 +28,9 @@ export CPE_NETLIST := $(CPE_RESULTS)/1_synth.v
 # Threshold voltages open to the flow. With SL, the repair steps may use
 # SLVT, held to the cap of flow/vt_cap.tcl; the tree stays out of it.
 export CPE_VT ?= L R SL
-# The functional period in ps that the flow closes: 833 (1.2 GHz), whose
-# database also serves 1.0 GHz, or 1000 for the 1.0 GHz grade alone
-export CPE_PERIOD ?= 833
+# The functional period in ps that the flow closes: 1000 (1.0 GHz), or 833
+# (1.2 GHz), whose database also serves 1.0 GHz once it closes
+export CPE_PERIOD ?= 1000
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
@@ -144,7 +145,7 @@ include eco/eco.mk
 include flow/study.mk
 -include flow/docs.mk
 
-# Sign-off: every result rebuilt from this checkout at 833 ps, the sign-off
+# Sign-off: every result rebuilt from this checkout at CPE_PERIOD, the sign-off
 # command of both grades in both modes at every corner, then the own checks
 # and their damaged inputs. The sign-off command exits 0 when all that fails
 # is on the pending list. The two grades run side by side; with

@@ -843,8 +843,12 @@ report_corners 7_cts_before_repair
 # difference between estimated and extracted wires.
 # CPE_CTS_REPAIR=0 leaves the tree as built, for a study of a placement that
 # is far from closure, where the repair would run for hours.
+# Lifting SLVT lifts the SLVT members of the base list too (NAND2xp33,
+# HB1xp67, ICGx1, SDFHx4, DFFHQx4 and the rest), so the base list is set
+# again at once and holds in the repair as in every other stage.
 if {[llength $slvt_cells]} {
   unset_dont_use $slvt_cells
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 }
 if {![info exists ::env(CPE_CTS_REPAIR)] || $::env(CPE_CTS_REPAIR)} {
   # the leaf gates' enables fan out further than at placement

@@ -1,7 +1,8 @@
 // Cardigan-CPE, delay-domain NLMS channel predictor: ingress, transform and
 // tap selector in front, the sequencer, normalization and reduction in the
 // spine, LANES predictor lanes and the egress. The top holds only the first
-// reset stage, which every unit registers once more.
+// reset stage, which every unit registers once more; the two port handshake
+// registers also take rst_n itself.
 module cardigan_cpe #(
   parameter int LANES = 4
 ) (
@@ -73,6 +74,7 @@ module cardigan_cpe #(
     .LANES (LANES)
   ) u_ingress (
     .clk              (clk),
+    .rst_n            (rst_n),
     .reset_s1         (reset_s1),
     .scan_en          (scan_en),
     .stall_request    (stall_request),
@@ -414,6 +416,7 @@ module cardigan_cpe #(
   // egress
   cpe_egress u_egress (
     .clk           (clk),
+    .rst_n         (rst_n),
     .reset_s1      (reset_s1),
     .scan_en       (scan_en),
     .out_push      (out_push),

@@ -7,6 +7,7 @@
 // pushed before the stall takes effect, which the eighth entry holds.
 module cpe_egress (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset_s1,
   input  logic        scan_en,
   input  logic        out_push,
@@ -56,12 +57,14 @@ module cpe_egress (
   // a beat waits, and a beat waits with the port idle.
   logic beat_waiting;
   logic beat_to_idle_port;
+  logic port_reset;
   logic valid_next;
   logic output_hold;
   logic output_enable;
 
-  assign valid_next    = (reset_s1 | reset) ? 1'b0 : (load ? available : m_axis_tvalid);
-  assign output_hold   = beat_to_idle_port | reset_s1 | reset;
+  assign port_reset    = ~rst_n | reset_s1 | reset;
+  assign valid_next    = port_reset ? 1'b0 : (load ? available : m_axis_tvalid);
+  assign output_hold   = beat_to_idle_port | port_reset;
   assign output_enable = (m_axis_tready & beat_waiting) | output_hold;
 
   always_ff @(posedge clk) begin
@@ -134,11 +137,11 @@ module cpe_egress (
   );
 
   // tlast and tuser are control (beat number, reply flag, bank flag, tap
-  // index) and reset from the first stage with the handshake, so that no
-  // control output is unknown after reset. The data bits have no reset.
+  // index) and reset with the handshake, so that no control output is
+  // unknown after reset. The data bits have no reset.
   always_ff @(posedge output_clk) begin
     m_axis_tdata <= entry[read_pointer][63:0];
-    if (reset_s1 | reset) begin
+    if (port_reset) begin
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= '0;
     end else begin
@@ -146,33 +149,42 @@ module cpe_egress (
     end
   end
 
-  // The handshake register resets from the first stage and stays low while
-  // the second stage clears the FIFO, so no beat from before the reset leaves.
+  // The handshake register resets at the edge that samples rst_n low and
+  // stays low while the second stage clears the FIFO, so no beat leaves once
+  // the reset has been sampled.
   always_ff @(posedge clk) begin
-    if (reset_s1 | reset) begin
+    if (port_reset) begin
       m_axis_tvalid <= 1'b0;
     end else if (load) begin
       m_axis_tvalid <= available;
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == 4'(DEPTH)))
-    else $error("egress FIFO overflow");
-
 `ifndef SYNTHESIS
-  // Output gate enable against its direct form, from the first reset on
-  logic reset_seen;
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
     end
   end
 
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_on) !(push && !pop && count == 4'(DEPTH)))
+    else $error("egress FIFO overflow");
+
+  // Output gate enable against its direct form
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset) begin
-      output_gate_direct: assert (output_enable == (pop | reset_s1 | reset))
-        else $error("u_output_gate enable differs from pop | reset_s1 | reset");
+    if (checks_on) begin
+      output_gate_direct: assert (output_enable == (pop | port_reset))
+        else $error("u_output_gate enable differs from pop | ~rst_n | reset_s1 | reset");
     end
   end
 `endif

@@ -535,8 +535,25 @@ module cpe_idft (
   assign bin_floor     = frame_out.floor;
   assign bin_half      = frame_out.half;
 
+`ifndef SYNTHESIS
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
   // invariants
-  line_ports_apart: assert property (@(posedge clk) disable iff (reset) !advance || read_address != write_address)
+  line_ports_apart: assert property (@(posedge clk) disable iff (!checks_on) !advance || read_address != write_address)
     else $error("delay line read and written at one address");
 
   // after the first step exactly one line word is outstanding
@@ -550,15 +567,13 @@ module cpe_idft (
     end
   end
 
-  first_at_boundary: assert property (@(posedge clk) disable iff (reset) !sample_take || sample_first == boundary)
+  first_at_boundary: assert property (@(posedge clk) disable iff (!checks_on) !sample_take || sample_first == boundary)
     else $error("block start and frame boundary disagree");
 
-  receiving_not_boundary: assert property (@(posedge clk) disable iff (reset) !(receiving && boundary))
+  receiving_not_boundary: assert property (@(posedge clk) disable iff (!checks_on) !(receiving && boundary))
     else $error("block still receiving at a frame boundary");
 
-`ifndef SYNTHESIS
-  // Gate enables against their direct form, from the first reset on
-  logic reset_seen;
+  // Gate enables against their direct form
   logic advance_direct;
   logic start_take_direct;
   logic sample_take_direct;
@@ -566,12 +581,6 @@ module cpe_idft (
   assign advance_direct     = ~stall & (receiving ? sample_valid : (start | busy));
   assign start_take_direct  = advance_direct & start;
   assign sample_take_direct = advance_direct & (receiving | start);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // word of the step before answered with zero
   logic line_zero_due;
@@ -583,7 +592,7 @@ module cpe_idft (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset) begin
+    if (checks_on) begin
       control_gate_direct: assert (control_enable == (advance_direct | restart | reset))
         else $error("u_control_gate enable differs from advance | restart | reset");
       step_direct: assert (advance == advance_direct)
@@ -628,7 +637,7 @@ module cpe_idft (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset && advance) begin
+    if (checks_on && advance) begin
       line_write_skip_zero: assert (line_write_due || line_write == 46'd0)
         else $error("skipped delay line write of a nonzero word at address %0d", write_address);
       line_read_skip_zero: assert (line_read_due || (shadow_written[read_address] && shadow_line[read_address] == 46'd0))

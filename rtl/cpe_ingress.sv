@@ -9,6 +9,7 @@ module cpe_ingress #(
   parameter int LANES = cpe_tables_pkg::LANES_DEFAULT
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset_s1,
   input  logic        scan_en,
   input  logic        stall_request,
@@ -137,10 +138,11 @@ module cpe_ingress #(
     end
   end
 
-  // The ready register resets from the first stage so that no beat is taken
-  // once the logic behind it has started to reset.
+  // The ready register resets at the edge that samples rst_n low and stays
+  // low through both stages and the bank sweep, so that no beat is taken
+  // once the reset has been sampled.
   always_ff @(posedge clk) begin
-    if (reset_s1) begin
+    if (~rst_n | reset_s1) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= init_done & ~reset & (skid_count_next != 2'd2);
@@ -575,28 +577,37 @@ module cpe_ingress #(
   assign cmd_address = queue_head[43:36];
   assign cmd_data    = {28'd0, queue_head[35:0]};
 
-  // invariants
-  skid_no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && skid_count == 2'd2))
-    else $error("input skid buffer overflow");
-
-  take_only_sample: assert property (@(posedge clk) disable iff (reset) !sample_take || (sample_valid && !stall))
-    else $error("transform took a beat that is not an estimate or during the stall");
-
-  queue_no_overflow: assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_pop && !queue_room))
-    else $error("command queue overflow");
-
 `ifndef SYNTHESIS
-  // Gate enables against their direct form, from the first reset on
-  logic reset_seen;
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
     end
   end
 
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
+  // invariants
+  skid_no_overflow: assert property (@(posedge clk) disable iff (!checks_on) !(push && !pop && skid_count == 2'd2))
+    else $error("input skid buffer overflow");
+
+  take_only_sample: assert property (@(posedge clk) disable iff (!checks_on) !sample_take || (sample_valid && !stall))
+    else $error("transform took a beat that is not an estimate or during the stall");
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on) !(queue_push && !queue_pop && !queue_room))
+    else $error("command queue overflow");
+
+  // Gate enables against their direct form
+
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset) begin
+    if (checks_on) begin
       skid_entry_direct: assert (entry_enable == ({push & skid_write, push & ~skid_write} | {2{reset}}))
         else $error("g_skid[*].u_entry_gate enable differs from (push & (skid_write == entry)) | reset");
       mark_gate_direct: assert (mark_enable == (mark_write | reset))

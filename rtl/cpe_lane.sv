@@ -708,6 +708,23 @@ module cpe_lane #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
   // checks
   logic [1:0][4:0] read_distance;
   logic [1:0][7:0] read_stream;
@@ -723,35 +740,36 @@ module cpe_lane #(
     end
   end
 
-  one_issue: assert property (@(posedge clk) disable iff (reset) !(at_load[0] && at_load[1]))
+  one_issue: assert property (@(posedge clk) disable iff (!checks_on) !(at_load[0] && at_load[1]))
     else $error("lane %0d multiplier claimed by both register sets", LANE);
 
-  write_in_time: assert property (@(posedge clk) disable iff (reset)
+  write_in_time: assert property (@(posedge clk) disable iff (!checks_on)
       !(access && writing && !sweeping && !readback_request)
       || (read_distance[write_set] == 5'(WRITE) && read_distance[write_set] < 5'd20
           && read_stream[write_set] == weight_address))
     else $error("lane %0d write-back off its edge or later than 20 active cycles after its read", LANE);
 
-  weights_final: assert property (@(posedge clk) disable iff (reset)
+  weights_final: assert property (@(posedge clk) disable iff (!checks_on)
       !(access && writing && !sweeping && !readback_request)
       || !((product_update && product_set == write_set) || (updating && update_set == write_set)))
     else $error("lane %0d write-back ahead of a weight update of its slot", LANE);
 
-  read_in_time: assert property (@(posedge clk) disable iff (reset)
+  read_in_time: assert property (@(posedge clk) disable iff (!checks_on)
       !(active && (|at_capture)) || ((&history_read_valid) && (&weight_read_valid)))
     else $error("lane %0d slot read data missing at its capture", LANE);
 
-  readback_in_time: assert property (@(posedge clk) disable iff (reset)
+  readback_in_time: assert property (@(posedge clk) disable iff (!checks_on)
       !(active && readback_pending) || (readback_bank ? weight_read_valid[0] : history_read_valid[0]))
     else $error("lane %0d readback data missing at its capture", LANE);
 
-  readback_after_write: assert property (@(posedge clk) disable iff (reset)
+  readback_after_write: assert property (@(posedge clk) disable iff (!checks_on)
       !(access && readback_request && !sweeping)
       || !((busy[0] && read_distance[0] <= 5'(WRITE)) || (busy[1] && read_distance[1] <= 5'(WRITE))))
     else $error("lane %0d readback of a bank that a slot has still to write", LANE);
 
-  one_access: assert property (@(posedge clk) disable iff (reset)
+  one_access: assert property (@(posedge clk) disable iff (!checks_on)
       !(access && !sweeping && ((readback_request && (writing || token)) || (writing && token))))
     else $error("lane %0d bank port claimed twice", LANE);
+`endif
 
 endmodule

@@ -54,7 +54,25 @@ module cpe_read_skid #(
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == 2'd2))
+`ifndef SYNTHESIS
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
+  overflow: assert property (@(posedge clk) disable iff (!checks_on) !(push && !pop && count == 2'd2))
     else $error("read skid buffer overflow");
+`endif
 
 endmodule

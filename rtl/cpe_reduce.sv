@@ -283,14 +283,32 @@ module cpe_reduce #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
   // checks
-  one_level1: assert property (@(posedge clk) disable iff (reset) (at_level1 & (at_level1 - 5'd1)) == 5'd0)
+  one_level1: assert property (@(posedge clk) disable iff (!checks_on) (at_level1 & (at_level1 - 5'd1)) == 5'd0)
     else $error("reduction level 1 claimed by two passes");
 
-  one_level2: assert property (@(posedge clk) disable iff (reset) (at_level2 & (at_level2 - 5'd1)) == 5'd0)
+  one_level2: assert property (@(posedge clk) disable iff (!checks_on) (at_level2 & (at_level2 - 5'd1)) == 5'd0)
     else $error("reduction level 2 claimed by two passes");
 
-  one_push: assert property (@(posedge clk) disable iff (reset) !(beat_load && reply_load))
+  one_push: assert property (@(posedge clk) disable iff (!checks_on) !(beat_load && reply_load))
     else $error("forecast beat and reply pushed in one cycle");
+`endif
 
 endmodule

@@ -674,16 +674,34 @@ module cpe_sequencer #(
 
   assign reply_user = {1'b0, reply_bank_read, reply_bank, 2'b10, reply_address};
 
+`ifndef SYNTHESIS
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
   // checks
-  tag_in_order: assert property (@(posedge clk) disable iff (reset)
+  tag_in_order: assert property (@(posedge clk) disable iff (!checks_on)
       !((decide && first_slot) || retire_discard) || descriptor_tag == blocks_done)
     else $error("block %0d started out of order", descriptor_tag);
 
-  command_in_order: assert property (@(posedge clk) disable iff (reset)
+  command_in_order: assert property (@(posedge clk) disable iff (!checks_on)
       !command_full || (command_tag - blocks_done) < 4'd8)
     else $error("command tag %0d too far from the blocks issued", command_tag);
 
-  beats_counted: assert property (@(posedge clk) disable iff (reset) !(beat_load && beats_due == 3'd0))
+  beats_counted: assert property (@(posedge clk) disable iff (!checks_on) !(beat_load && beats_due == 3'd0))
     else $error("forecast beat without a slot that sends");
+`endif
 
 endmodule

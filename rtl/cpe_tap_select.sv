@@ -582,36 +582,45 @@ module cpe_tap_select (
     end
   end
 
-  // invariants
-  admit_free_half: assert property (@(posedge clk) disable iff (reset) !admit || (half_ready && !stall))
-    else $error("block admitted without a free profile half");
-
-  release_busy_half: assert property (@(posedge clk) disable iff (reset)
-      !(profile_release && !stall) || half_busy[profile_release_half])
-    else $error("release of a profile half that holds no block");
-
-  full_list_at_end: assert property (@(posedge clk) disable iff (reset) !end_strobe[0] || &list_valid)
-    else $error("profile ended with fewer than eight bins");
-
-  record_not_replaced: assert property (@(posedge clk) disable iff (reset)
-      !(take && bin_position == 6'd63 && result_valid))
-    else $error("block record replaced while a descriptor result waits");
-
-  result_not_lost: assert property (@(posedge clk) disable iff (reset) !(result_load && result_valid && !move))
-    else $error("descriptor result overwritten before it moved");
-
 `ifndef SYNTHESIS
-  // Slot gate enables against their direct form, from the first reset on
-  logic reset_seen;
+  // The checks run from a reset on. A shift edge (scan_en high) stops them
+  // until the next reset: in shift every register loads its functional
+  // input, so the invariants need not hold.
+  logic checks_armed = 1'b0;
+  logic checks_on;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
+      checks_armed <= 1'b1;
     end
   end
 
+  assign checks_on = checks_armed & ~reset & ~scan_en;
+
+  // invariants
+  admit_free_half: assert property (@(posedge clk) disable iff (!checks_on) !admit || (half_ready && !stall))
+    else $error("block admitted without a free profile half");
+
+  release_busy_half: assert property (@(posedge clk) disable iff (!checks_on)
+      !(profile_release && !stall) || half_busy[profile_release_half])
+    else $error("release of a profile half that holds no block");
+
+  full_list_at_end: assert property (@(posedge clk) disable iff (!checks_on) !end_strobe[0] || &list_valid)
+    else $error("profile ended with fewer than eight bins");
+
+  record_not_replaced: assert property (@(posedge clk) disable iff (!checks_on)
+      !(take && bin_position == 6'd63 && result_valid))
+    else $error("block record replaced while a descriptor result waits");
+
+  result_not_lost: assert property (@(posedge clk) disable iff (!checks_on) !(result_load && result_valid && !move))
+    else $error("descriptor result overwritten before it moved");
+
+  // Slot gate enables against their direct form
+
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset) begin
+    if (checks_on) begin
       slot_gate_direct: assert (slot_enable == (({TAPS{insert}} & above) | {TAPS{reset}}))
         else $error("g_list[*].u_slot_gate enable differs from (insert & above[slot]) | reset");
     end

@@ -76,6 +76,9 @@ check-vt: $(FINAL_TARGET)
 check-vt-bad: $(FINAL_TARGET)
 	$(call damage,vt,$(FINAL_DB))
 	$(call own_check_bad,check_vt,CPE_CHECK_DB=$(CHECKS)/bad/vt.odb $(CHECK_OPENROAD) scripts/check_vt.tcl,^FAIL SLVT)
+	$(call damage,forbidden,$(FINAL_DB))
+	$(call own_check_bad,check_vt,CPE_CHECK_DB=$(CHECKS)/bad/forbidden.odb $(CHECK_OPENROAD) scripts/check_vt.tcl,^FAIL forbidden cell NAND2xp33_ASAP7_75t_SL)
+	@grep -q '^FAIL forbidden cell SDFHx4_ASAP7_75t_SL' $(CHECKS)/check_vt_bad.log
 
 # Starting utilization and outline, final utilization
 check-util: $(FINAL_TARGET)

@@ -8,6 +8,9 @@
 #   reset   the m_axis_tvalid register loses its reset and holds its state
 #   gating  gated flops move to the free clock until 80% stay gated
 #   vt      every third logic cell becomes its SLVT twin
+#   forbidden  the first NAND2x1 of the logic becomes NAND2xp33 in SLVT and
+#           the first SDFHx1 becomes SDFHx4 in SLVT, as a repair with the
+#           dont-use list lifted would leave them
 #   die     the die grows 5% wider
 #   m7      a signal wire runs on the first reserved M7 track
 #   spares  an input of the first unused spare NAND2 is left open and the
@@ -170,6 +173,27 @@ switch $damage {
       }
     }
     puts "damage: $swapped cells swapped to SLVT"
+  }
+
+  forbidden {
+    read_lef -library [file join $::env(FLOW_HOME) platforms asap7 lef asap7sc7p5t_28_SL_1x_220121a.lef]
+    set swaps {NAND2x1_ASAP7_75t_ NAND2xp33_ASAP7_75t_SL SDFHx1_ASAP7_75t_ SDFHx4_ASAP7_75t_SL}
+    set swapped 0
+    foreach {stem target} $swaps {
+      set master [$db findMaster $target]
+      foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} continue
+        if {![string match ${stem}* [[$inst getMaster] getName]]} continue
+        if {$master ne "NULL" && [$inst swapMaster $master]} {
+          incr swapped
+          puts "damage: [$inst getName] becomes $target"
+          break
+        }
+      }
+    }
+    if {$swapped != 2} {
+      error "damage: $swapped of 2 forbidden swaps made"
+    }
   }
 
   die {

@@ -364,9 +364,9 @@ module cpe_tb;
     if (!rst_n) begin
       if (rst_n_previous) begin
         reset_edge = cycle;
-        if (cycle > low_until) low_from = cycle + 2;
+        if (cycle > low_until) low_from = cycle + 1;
         low_until = FAR_EDGE;
-        if (ready_edge != 0 && cycle + 2 <= ready_edge) ready_edge = 0;
+        if (ready_edge != 0 && cycle + 1 <= ready_edge) ready_edge = 0;
       end
       last_low_edge = cycle;
     end else if (!rst_n_previous) begin
@@ -479,7 +479,7 @@ module cpe_tb;
       fail($sformatf("output beat with unknown bits at edge %0d", cycle));
     end
     if (cycle >= low_from && cycle <= low_until && s_axis_tready) begin
-      fail($sformatf("s_axis_tready high at edge r+%0d (r = %0d), while it must stay low from r+2 to q+258",
+      fail($sformatf("s_axis_tready high at edge r+%0d (r = %0d), while it must stay low from r+1 to q+258",
                      cycle - reset_edge, reset_edge));
     end
     if (cycle >= low_from && cycle <= low_until + 1 && m_axis_tvalid) begin
@@ -603,9 +603,9 @@ module cpe_tb;
     end
   endtask
 
-  // Reset for a number of edges, returning after edge q. Beats taken at
-  // edges r and r+1 still belong to the traffic before the reset, so the
-  // caller restarts the case only now.
+  // Reset for a number of edges, returning after edge q. A beat taken at
+  // edge r still belongs to the traffic before the reset, so the caller
+  // restarts the case only now.
   task automatic pulse_reset(int length);
     reset_request = 1'b1;
     repeat (length) step();

@@ -78,8 +78,9 @@ First review
    * - DR-9
      - ``s_axis_tready`` accepts a beat while the ingress resets.
      - high
-     - Handshake registers reset from the first stage; exact cycles in the
-       specification, section Reset.
+     - Handshake registers reset at the edge that samples ``rst_n`` low,
+       and ``m_axis_tlast`` and ``m_axis_tuser`` with ``m_axis_tvalid``.
+       Exact cycles in the specification, section Reset.
      - ``reset_beats``: reset at every beat position with tvalid held high,
        and an access in the first cycle after reset; ``reset_traffic``.
    * - DR-10

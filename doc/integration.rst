@@ -153,7 +153,8 @@ Reset
 samples it (stage 1), and every unit registers that once more (stage 2). The
 block has no reset synchronizer, so the SoC must drive ``rst_n`` from the
 ``clk`` domain within its 450 ps input budget, and ``clk`` must run
-throughout the reset and the bank clearing that follows it.
+throughout the reset and the bank clearing that follows it. Besides stage 1,
+``rst_n`` reaches the two handshake registers directly.
 
 Let edge r be the first rising edge of ``clk`` at which ``rst_n`` is sampled
 low, and edge q the first edge after it at which ``rst_n`` is sampled high.
@@ -164,8 +165,9 @@ longer reset only moves edge q.
 =========  ==================================================================
 Edge       Event
 =========  ==================================================================
-r          ``rst_n`` sampled low
-r+1        last edge at which either port can complete a transfer
+r          ``rst_n`` sampled low, and the last edge at which either port
+           can complete a transfer
+r+1        ``s_axis_tready`` and ``m_axis_tvalid`` low
 r+2        every control register in its reset state
 q          ``rst_n`` sampled high
 q+2        the lanes write zero to word 0 of every bank
@@ -174,7 +176,7 @@ q+258      ``s_axis_tready`` rises
 q+259      first edge at which an input transfer can complete
 =========  ==================================================================
 
-An input beat accepted at edge r or r+1 is lost with the reset. When a reset
+An input beat accepted at edge r is lost with the reset. When a reset
 lands inside a block, the beats of that block sent after it form one
 discarded block, and the next block is aligned again (interface, section
 Input stream). The settings return to their reset values and every
@@ -184,7 +186,7 @@ packets). History, weights and stream state are zero after the sweep.
 The ports behave as follows.
 
 =====================  ===========================  ==============================================
-Port                   In reset, after edge r+1     After the reset
+Port                   In reset, after edge r       After the reset
 =====================  ===========================  ==============================================
 ``s_axis_tready``      low                          low until edge q+258, then low only while the
                                                     two-entry input buffer is full
@@ -196,7 +198,8 @@ Port                   In reset, after edge r+1     After the reset
 =====================  ===========================  ==============================================
 
 ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``
-reset from stage 1, so they are low after edge r+1. ``m_axis_tvalid`` then
+reset at the edge that samples ``rst_n`` low, so they are low after edge r,
+also after a reset of a single edge or at power-up. ``m_axis_tvalid`` then
 stays low while stage 2 clears the output FIFO, so no beat from before the
 reset leaves the block. ``m_axis_tdata`` keeps loading from the output FIFO
 during reset, and the FIFO has no reset either. After the first reset from
@@ -254,6 +257,12 @@ the capture edge. It is also the test enable of every clock gate, so all
 gates are open during shift, and in capture they follow their functional
 enables. ``rst_n`` has no effect on the shift, since every flop takes SI
 while ``scan_en`` is high.
+
+In the RTL, which has no chains, ``scan_en`` high opens every clock gate and
+every register loads its functional input, so the state is undefined after a
+shift until a reset, which must follow before functional use. The RTL's
+assertions stand aside while ``scan_en`` is high and from then until the
+next reset.
 
 =================  ==========  ===============  ======================
 Port               Direction   Budget in shift  Budget in ``func``

@@ -90,6 +90,8 @@ Code    Name            Action
 0x7     ``READ_BANK``   return word ``tdata[7:0]`` of bank ``tdata[11:8]``
 ======  ==============  =====================================================================
 
+Payload bits that an opcode does not name are ignored.
+
 Packets act in input order. A block is *ahead* of a packet when the block's
 first beat was accepted before the packet, and *behind* it otherwise.
 

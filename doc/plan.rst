@@ -136,6 +136,7 @@ Bins rank by power, and between equal powers the lower delay bin ranks
 higher. On a reselect block the selector keeps the eight highest-ranked bins
 and then drops every kept bin with ``pw * 2^16 < threshold * peak``, where
 peak is the highest power of the block and threshold is the block's snapshot.
+The fraction is of the peak power, and a bin exactly at it is kept.
 The remaining bins, sorted by ascending delay, become taps 0 to n-1 of the
 (user, port), and taps n to 7 become not valid. Because the rank is a total
 order on (power, delay), the result does not depend on the bit-reversed
@@ -523,11 +524,12 @@ Reset
 fed by the inverted ``rst_n``. Every unit registers it again into its own
 stage-2 reset register, kept through synthesis, and resets its control
 registers from that. Datapath registers have no reset. The port handshake
-registers ``s_axis_tready`` and ``m_axis_tvalid`` reset from stage 1, and
-``m_axis_tvalid`` stays low while stage 2 clears the egress FIFO. The egress
-output register's control bits, ``m_axis_tlast`` and ``m_axis_tuser``, also
-reset from stage 1, so that no control output is unknown after reset;
-``m_axis_tdata`` has no reset. Clock
+registers ``s_axis_tready`` and ``m_axis_tvalid`` take ``rst_n`` itself as
+well as both stages, so they reset at the edge that samples ``rst_n`` low.
+``m_axis_tvalid`` then stays low while stage 2 clears the egress FIFO. The
+egress output register's control bits, ``m_axis_tlast`` and
+``m_axis_tuser``, reset with ``m_axis_tvalid``, so that no control output is
+unknown after reset. ``m_axis_tdata`` has no reset. Clock
 gates are forced open while stage 2 is asserted, except the macro clock
 gates, the read skid entries and the delay line's zero answer, which hold no
 reset state.
@@ -535,9 +537,9 @@ reset state.
 Let edge r be the first rising edge at which ``rst_n`` is sampled low, and
 edge q the first after it at which ``rst_n`` is sampled high.
 
-* Transfers on either port can complete up to and including edge r+1, and
-  none completes from edge r+2 until reset ends. An input beat accepted at
-  edge r or r+1 is discarded by the reset.
+* Transfers on either port can complete up to and including edge r, and
+  none completes from edge r+1 until reset ends. An input beat accepted at
+  edge r is discarded by the reset.
 * Every control register is in its reset state after edge r+2. The minimum
   reset length is therefore one cycle: ``rst_n`` low at a single edge.
 * After release each lane writes zero to every word of its two banks with its

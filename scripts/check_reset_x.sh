@@ -19,5 +19,7 @@ compile_netlist "$scripts/check_reset_x_tb.sv"
 simulate check_reset_x_tb +after=$after
 [ "$(grep -cE '^(ok|FAIL) +(s_axis_tready|m_axis_tvalid|m_axis_tlast|m_axis_tuser) (known|unknown)' "$work/simulation.log")" -eq 4 ] ||
   stop "simulation did not report all four control outputs, see $work/simulation.log"
+grep -qE '^(ok|FAIL) +s_axis_tready (and|or) m_axis_tvalid' "$work/simulation.log" ||
+  stop "simulation did not report the handshakes after edge r, see $work/simulation.log"
 
 finish

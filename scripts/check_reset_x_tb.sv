@@ -40,6 +40,8 @@ module check_reset_x_tb;
   integer first_unknown [OUTPUTS];
   integer last_unknown [OUTPUTS];
   integer ready_rise;
+  integer handshake_high;
+  integer first_high;
   integer edge_count;
   integer after;
 
@@ -49,7 +51,35 @@ module check_reset_x_tb;
     #(HALF_PERIOD) clk = 1'b0;
   endtask
 
+  // After each edge from r on: the four control outputs known, and both
+  // handshakes low until s_axis_tready rises after the sweep
+  task automatic sample_outputs;
+    logic [OUTPUTS-1:0] sample;
+    sample = {^m_axis_tuser, m_axis_tlast, m_axis_tvalid, s_axis_tready};
+    for (integer index = 0; index < OUTPUTS; index++) begin
+      if ($isunknown(sample[index])) begin
+        unknown[index]++;
+        if (first_unknown[index] < 0) begin
+          first_unknown[index] = edge_count;
+        end
+        last_unknown[index] = edge_count;
+      end
+    end
+    if (ready_rise < 0 && s_axis_tready === 1'b1) begin
+      ready_rise = edge_count;
+    end
+    if (m_axis_tvalid !== 1'b0 || (ready_rise < 0 && s_axis_tready !== 1'b0)) begin
+      handshake_high++;
+      if (first_high < 0) begin
+        first_high = edge_count;
+      end
+    end
+  endtask
+
   function automatic string edge_name(input integer number, input integer edge_r);
+    if (number == edge_r) begin
+      return "r";
+    end
     if (number <= edge_r + 2) begin
       return $sformatf("r+%0d", number - edge_r);
     end
@@ -65,6 +95,8 @@ module check_reset_x_tb;
     end
     edge_count = 0;
     ready_rise = -1;
+    handshake_high = 0;
+    first_high = -1;
     for (integer index = 0; index < OUTPUTS; index++) begin
       unknown[index] = 0;
       first_unknown[index] = -1;
@@ -87,33 +119,28 @@ module check_reset_x_tb;
     edge_r = edge_count;
     rst_n = 1'b1;
 
-    // Every edge from q on, sampled at the falling edge that follows it
+    // Edge r and every edge from q on, each sampled at the falling edge
+    // that follows it
+    sample_outputs();
     while (edge_count < edge_r + 1 + after) begin
       pulse();
-      if (edge_count < edge_r + 2) continue;
-      sample = {^m_axis_tuser, m_axis_tlast, m_axis_tvalid, s_axis_tready};
-      for (integer index = 0; index < OUTPUTS; index++) begin
-        if ($isunknown(sample[index])) begin
-          unknown[index]++;
-          if (first_unknown[index] < 0) begin
-            first_unknown[index] = edge_count;
-          end
-          last_unknown[index] = edge_count;
-        end
-      end
-      if (ready_rise < 0 && s_axis_tready === 1'b1) begin
-        ready_rise = edge_count;
-      end
+      sample_outputs();
     end
 
     for (integer index = 0; index < OUTPUTS; index++) begin
       if (unknown[index] == 0) begin
-        $display("ok   %s known after every edge from r+2 to q+%0d", names[index], after);
+        $display("ok   %s known after every edge from r to q+%0d", names[index], after);
       end else begin
-        $display("FAIL %s unknown after %0d of %0d edges from r+2 to q+%0d, first after edge %s, last after edge %s",
-          names[index], unknown[index], after, after,
-          edge_name(first_unknown[index], edge_r), edge_name(last_unknown[index], edge_r));
+        $display("FAIL %s unknown after %0d of %0d edges from r to q+%0d, first after edge %s, last after edge %s",
+          names[index], unknown[index], after + 1, after, edge_name(first_unknown[index], edge_r),
+          edge_name(last_unknown[index], edge_r));
       end
+    end
+    if (handshake_high == 0) begin
+      $display("ok   s_axis_tready and m_axis_tvalid low after edge r");
+    end else begin
+      $display("FAIL s_axis_tready or m_axis_tvalid not low after %0d edges from r on, first after edge %s",
+        handshake_high, edge_name(first_high, edge_r));
     end
     if (ready_rise < 0) begin
       $display("ok   s_axis_tready stays low up to edge q+%0d", after);

@@ -107,11 +107,11 @@ check-bad: place
 	@grep '^FAIL' $(BAD)/check.log
 	@echo "check-bad: the damaged floorplan fails as it should"
 
-# CI: the RTL groups of sign-off (bench, coverage, mutants) and the macro
-# clock check with its damaged RTL, on their pinned threads beside the flow to
-# detailed placement, the early sign-off on the placed database and the
-# floorplan check with its damaged copy. The 1.0 GHz configuration is read
-# and validated too.
+# CI: the RTL groups of sign-off (bench, coverage, mutants), the macro clock
+# check and the scan shift test of the RTL's assertions, each with its
+# damaged RTL, on their pinned threads beside the flow to detailed placement,
+# the early sign-off on the placed database and the floorplan check with its
+# damaged copy. The 1.0 GHz configuration is read and validated too.
 TEST_RTL ?= build/test/rtl
 .PHONY: test-rtl test-flow
 test:
@@ -120,7 +120,8 @@ test:
 test-rtl:
 	signoff validate signoff/cardigan_cpe.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(TEST_RTL)
-	$(MAKE) --no-print-directory check-macro-clocks check-macro-clocks-bad CHECKS=build/test/checks
+	$(MAKE) --no-print-directory check-macro-clocks check-macro-clocks-bad check-shift-assertions check-shift-assertions-bad \
+	  CHECKS=build/test/checks
 
 test-flow:
 	$(MAKE) --no-print-directory early

@@ -13,7 +13,7 @@ SPARE_CHECK = CPE_METAL_REVISION=$(METAL_REVISION) $(CHECK_OPENROAD) scripts/che
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
   check-gating check-gating-bad check-vt check-vt-bad check-util check-util-bad check-final check-routed-bad \
-  check-macro-clocks check-macro-clocks-bad check-spares check-spares-bad
+  check-macro-clocks check-macro-clocks-bad check-spares check-spares-bad check-shift-assertions check-shift-assertions-bad
 
 # A check passes only with a zero exit and its own pass line.
 # $(1) check name, $(2) command
@@ -119,6 +119,17 @@ check-macro-clocks-bad:
 	@mkdir -p $(CHECKS)/bad
 	@scripts/damage_macro_clocks.sh $(CHECKS)/bad/macro_clocks_rtl
 	$(call own_check_bad,check_macro_clocks,$(CHECK_SIM) CPE_MACRO_RTL=$(CHECKS)/bad/macro_clocks_rtl CPE_CHECK_WORK=$(CHECKS)/macro_clocks_bad scripts/check_macro_clocks.sh,^FAIL workload: idle edges at 8 of 10 macro clock pins)
+
+# RTL assertions through scan shift, at both lane counts
+SHIFT_TIMEOUT ?= 600
+check-shift-assertions:
+	$(call own_check,check_shift_assertions,CPE_CHECK_TIMEOUT=$(SHIFT_TIMEOUT) CPE_CHECK_JOBS=$(NUM_CORES) CPE_CHECK_WORK=$(CHECKS)/shift_assertions scripts/check_shift_assertions.sh)
+
+# With the guard undone, a shift edge must trip an assertion.
+check-shift-assertions-bad:
+	@mkdir -p $(CHECKS)/bad
+	@scripts/damage_shift_assertions.sh $(CHECKS)/bad/shift_assertions_rtl
+	$(call own_check_bad,check_shift_assertions,CPE_CHECK_TIMEOUT=$(SHIFT_TIMEOUT) CPE_CHECK_JOBS=$(NUM_CORES) CPE_SHIFT_LANES=4 CPE_SHIFT_RTL=$(CHECKS)/bad/shift_assertions_rtl CPE_CHECK_WORK=$(CHECKS)/shift_assertions_bad scripts/check_shift_assertions.sh,^FAIL LANES=4 .*: shift: .*Assertion failed in )
 
 checks: check-scan-shift check-reset-x check-gating check-vt check-util check-final check-routed skew check-macro-clocks check-spares
 

@@ -56,6 +56,16 @@ proc report_corners {stage} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 if {$step eq "global"} {
+  # Delay line
+  # The delay line's own grid leaves 0.192 um between its wide M6 straps.
+  # Wires to the west pins that crossed the macro there broke the wide-metal
+  # spacing or touched a strap at its edges (2 to 6 faults left after every
+  # pass), so M6 over the macro is closed to signals. The pins in front of it
+  # are reached on M4 around its north and south ends.
+  set line_box [[[ord::get_db_block] findInst u_idft/u_line/u_macro] getBBox]
+  odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M6] \
+    [$line_box xMin] [$line_box yMin] [$line_box xMax] [$line_box yMax]
+
   # Layer adjustments
   # M2 takes the pin access of 120,000 cells, so it gets the largest
   # reserve. The reserved M7 bands are routing blockages already.

@@ -154,7 +154,8 @@ samples it (stage 1), and every unit registers that once more (stage 2). The
 block has no reset synchronizer, so the SoC must drive ``rst_n`` from the
 ``clk`` domain within its 450 ps input budget, and ``clk`` must run
 throughout the reset and the bank clearing that follows it. Besides stage 1,
-``rst_n`` reaches the two handshake registers directly.
+``rst_n`` reaches the two handshake registers, the egress output register's
+control bits and that register's clock gate directly.
 
 Let edge r be the first rising edge of ``clk`` at which ``rst_n`` is sampled
 low, and edge q the first edge after it at which ``rst_n`` is sampled high.
@@ -212,7 +213,7 @@ functional mode and can be unknown after reset.
 Scan chains
 -----------
 
-Every flop of the block is an SDFH scan flop, 14,544 in the current netlist,
+Every flop of the block is an SDFH scan flop, 14,803 in the current netlist,
 on eight chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
 chains are stitched after global placement. The flops are ordered along a
 serpentine over horizontal strips of 15 rows, from the south edge up, and
@@ -222,14 +223,14 @@ block and chain 7 in the north. The nine SRAM macros are not on the chains.
 =======  ================  =================  =======  ========================
 Chain    Input             Output             Flops    ``scan_out`` after shift
 =======  ================  =================  =======  ========================
-0        ``scan_in[0]``    ``scan_out[0]``    1,818    true
-1        ``scan_in[1]``    ``scan_out[1]``    1,818    true
-2        ``scan_in[2]``    ``scan_out[2]``    1,818    true
-3        ``scan_in[3]``    ``scan_out[3]``    1,818    true
-4        ``scan_in[4]``    ``scan_out[4]``    1,818    true
-5        ``scan_in[5]``    ``scan_out[5]``    1,818    true
-6        ``scan_in[6]``    ``scan_out[6]``    1,818    true
-7        ``scan_in[7]``    ``scan_out[7]``    1,818    true
+0        ``scan_in[0]``    ``scan_out[0]``    1,850    true
+1        ``scan_in[1]``    ``scan_out[1]``    1,850    true
+2        ``scan_in[2]``    ``scan_out[2]``    1,851    inverted
+3        ``scan_in[3]``    ``scan_out[3]``    1,850    true
+4        ``scan_in[4]``    ``scan_out[4]``    1,850    true
+5        ``scan_in[5]``    ``scan_out[5]``    1,851    inverted
+6        ``scan_in[6]``    ``scan_out[6]``    1,850    true
+7        ``scan_in[7]``    ``scan_out[7]``    1,851    inverted
 =======  ================  =================  =======  ========================
 
 The lengths were read from the global placement database of the current
@@ -248,8 +249,9 @@ position unloads it inverted. ``scripts/check_scan_shift.tcl`` counts the
 inversions along each chain in the database (one for every flop, plus any
 inverter on the way), and the shift simulation expects ``scan_out[i]`` to
 repeat ``scan_in[i]`` one chain length later, inverted when that count is
-odd. Every chain now has 1,818 flops and no inverter between them, so
-``scan_out[i]`` repeats ``scan_in[i]`` 1,818 edges later, not inverted.
+odd. The chains have 1,850 or 1,851 flops and no inverter between them, so
+``scan_out[i]`` repeats ``scan_in[i]`` one chain length later, true on the
+chains of 1,850 and inverted on those of 1,851.
 
 Shift runs on ``clk`` at 200 MHz (5.0 ns), the ``shift`` mode of the
 constraints. ``scan_en`` must be held at 1 for every shift edge and at 0 for
@@ -492,8 +494,8 @@ What was not checked
 * The DRC deck ran on a sample of 94 of the die's 468 windows, and 51,810
   markers in 15 rules that stock blocks break too were not judged.
 * The equivalence and RTL comparisons hold ``scan_en`` at 0. The chains were
-  checked by a shift simulation of the final netlist, eight chains of 1,818
-  flops end to end, not by ATPG; no fault coverage is claimed.
+  checked by a shift simulation of the final netlist, eight chains of 1,850
+  or 1,851 flops end to end, not by ATPG; no fault coverage is claimed.
 * The timing models hold the functional mode only. Scan shift at the top is
   to be timed on the netlist and SPEF with ``cardigan_cpe_shift.sdc``.
 * Setup at SS has +4.9 ps and hold at FF +4.9 ps at sign-off: little in hand

@@ -294,3 +294,25 @@ something has a record beside this table.
      - 141,254
      - 43,025
      - speed_grade.rst
+   * - port reset change at 1000 ps, first attempt
+     - ``00665a7``
+     - detailed route (6 faults on M6 over the delay-line macro), stopped in the ECO
+     - +0.1 (global route)
+     - 0.0
+     - +5.0 (FF, global route)
+     - 0
+     - 6 (router)
+     - 
+     - 43,025
+     - port_reset.rst
+   * - port reset change at 1000 ps
+     - ``2112b1d`` from the global route on
+     - GDS, SIGNOFF FAIL at 1.0 GHz (record row; open: clock slew) and 1.2 GHz (clocks, record; open: slack)
+     - +2.3 (sign-off at 1000 ps); -164.7 at 833 ps
+     - 0
+     - +6.0 (FF, sign-off)
+     - 0
+     - 0
+     - 141,508
+     - 43,025
+     - port_reset.rst

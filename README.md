@@ -9,13 +9,15 @@ port, and four predictor lanes run an order-8 complex NLMS update on each of
 forecasts leave on a 64-bit AXI4-Stream. The block is one flat ASAP7
 partition, `cardigan_cpe`, clocked at 1.0 GHz, with nine SRAM macros, on a
 frozen outline of 250.614 x 179.010 um. A 1.2 GHz grade of the same block,
-release 1.3, is in progress on the main branch.
+release 1.3, was begun on the main branch and is not being closed now.
 
 The signed-off release is 1.2.1 (commit `a2c6c1a`, sign-off run at `824b65a`,
 `runs/release_1.2.1.rst`): SIGNOFF PASS on its base and on its metal change.
-The main branch holds release 1.3 in progress: its function, the RTL and
-flow changes for 833 ps, and the trial rounds that measure them
-(`runs/speed_grade.rst`). Its layout is not signed off.
+The main branch holds the function of release 1.3, the mends of its port
+reset and of its checks in scan shift, and the 1.2 GHz work
+(`runs/speed_grade.rst`). `make signoff` builds it at 1.0 GHz. Its last run
+(flow of commit `2112b1d`, `runs/port_reset.rst`) misses sign-off on the
+clock slew of 29 clock pins and the own skew check, so it is no release.
 
 <img src="doc/routed.png" alt="Routed layout" width="560">
 
@@ -25,7 +27,35 @@ south edges, the delay-line macro on the west edge, and the dark vertical
 stripes are the M7 supply straps of the free bands between the bands
 reserved for the SoC.
 
-## Main branch: release 1.3 in progress
+## Main branch
+
+### Port reset, checks in shift and the tree's dont-use list
+
+Three faults of the main branch are mended in one change, laid out once
+(`runs/port_reset.rst`):
+
+- `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` and `m_axis_tuser` reset
+  at the edge that samples `rst_n` low, so no beat passes on either port
+  after that edge (specification and integration notes, section Reset).
+  Before, both handshakes stayed high one edge longer, an input beat taken
+  there was dropped, and a waiting output beat left during the reset.
+- The RTL's assertions stand aside while `scan_en` is high and from a shift
+  edge until the next reset. A shift used to stop an RTL simulation at the
+  transform's `restart_after_zeros`. `make check-shift-assertions` shifts
+  the RTL with every assertion on at both lane counts and resets it, and
+  fails on a copy with the guard undone.
+- The tree stage sets the flow's dont-use list again after it lifts SLVT for
+  its repair, which had also lifted the list's 82 SLVT members. The own Vt
+  check fails on any listed cell that no stage places by name, shown on a
+  copy with a `NAND2xp33` and an `SDFHx4` in SLVT.
+
+The locked bench passes 12 of 12 (8 failed before), and the four-state
+reset check, which now starts at edge r, passes on the new netlist and
+fails on the old one. Coverage of the locked runs is 98.59% of lines and
+97.05% of branches: the guard's shift branches are not reached with
+`scan_en` held at 0. Mutants stay at 26 of 30 and 17 of 20.
+
+### Function of release 1.3
 
 Release 1.3 is the block's 1.2 GHz grade on a new mask set, with the same
 outline, pins and function as release 1.2.1 (plan, section Speed grade at
@@ -75,6 +105,11 @@ on the new RTL (`runs/function_1.3.rst`):
 | Mutants | 85% of all, 70% of control | 26 of 30 (two more equivalent), 17 of 20; two mutants in the new logic, both caught, and release 1.2's seven survivors |
 
 ### Timing study at 833 ps
+
+The study and the trial rounds below are the 1.2 GHz work, which stopped
+before its full pass. Their targets stay in the tree and out of CI:
+`make study` last ran with the flow inputs of commit `7f24af0` and `make
+trial` at commit `f9c03f0`.
 
 `make study` synthesizes the new RTL at 833 ps, places it on the release
 floorplan with scan, clock gates, OCV and uncertainty, repairs with SLVT
@@ -180,27 +215,48 @@ buffer of the free registers' tree.
 
 ### Sign-off on the main branch
 
-`make signoff` on the main branch now builds the speed grade: the RTL at
-833 ps with SLVT open and the tree stage above, then signs the one
-database off with `signoff/cardigan_cpe_1g2.toml` and
-`signoff/cardigan_cpe.toml` side by side, and runs the own checks. It has
-not run on this flow from a clean checkout; the routed trial above is the
-nearest run. Before it, the main branch's full run built the release 1.3
-RTL on the release 1.2 flow at 1.0 GHz, at commit `7f24af0`
-(`runs/main_1.3_1g0.rst`), and ended with
+`make signoff` builds the main branch at 1000 ps with SLVT open to repair,
+signs the database off with `signoff/cardigan_cpe.toml` and
+`signoff/cardigan_cpe_1g2.toml`, and runs the own checks. Its last run went
+from a clean clone with an empty build folder at `00665a7`, and on from the
+global route at `2112b1d`, after detailed routing had left six faults on M6
+over the delay-line macro (`runs/port_reset.rst`). Both configurations ran
+with `--record`, before the stale rows left `signoff/pending`:
 
-    SIGNOFF FAIL cardigan_cpe (not signed off): 28 passed; failed: routing, slack; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL cardigan_cpe (not signed off): 28 passed; failed: record; open: clocks; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL cardigan_cpe_1g2 (not signed off): 27 passed; failed: clocks, record; open: slack; not applicable: frozen, antenna, levels, faults
 
-with setup at SS -2.1 ps on one endpoint of the transform, one M6 spacing
-fault between VSS and `s_axis_tuser[13]` that the ECO stage's route left,
-and the own checks `skew` (125.4 ps at SS) and `spares` (49 groups) failing.
-On the routed trial the setup miss and the M6 fault no longer occur, and
-the spares' miss is closed at its cause: the fixed sites give 48 groups on
-any placement of the floorplan, the farthest logic cell 32.7 um from a
-group on the trial's final database, and the check fails on the copy with
-one group removed. Those three rows left `signoff/pending`, which now lists
-the trial's misses with their figures. Power was 50.21 mW at TT (estimate)
-and port skew 11.9 ps at SS.
+The failed items were pending rows under which nothing failed any more
+(the record, which that run wrote, and the 1.2 GHz port skew). The open
+items are listed in `signoff/pending` with their figures.
+
+| Figure | Bar | 1.0 GHz | 1.2 GHz |
+|---|---|---|---|
+| Setup at SS, TT, FF | 0 | +2.3, +177.6, +255.7 ps | -164.7 ps (1,760 endpoints), +10.6, +88.7 ps |
+| Hold at SS, TT, FF | 0 | +18.2, +11.4, +6.0 ps | the same |
+| Port skew at SS | 50 ps, 41.65 ps | 32.8 ps | 32.8 ps |
+| Clock slew at TT | 60 ps | 70.8 ps on 29 of 14,803 pins | the same |
+| Power at TT (estimate) | goal 52.0 mW, 62.4 mW | 48.47 mW | 57.88 mW |
+| IR drop (estimate) | 2.5% | 0.55% | 0.65% |
+| Own skew check at SS | 80 ps | 110.6 ps | |
+| Cells | | 122,923 synthesized, 141,508 placed | |
+
+<img src="doc/main_routed.png" alt="Routed layout of the main branch" width="560">
+
+The picture is that run's final GDS, drawn by `make routed-picture`.
+
+Every other sign-off group passed in both: bench, coverage, mutants,
+gatesim (24 of 24), rtl, equiv, lvs, drc, routing (no fault), electrical,
+power, ir and the constraint groups. Of the own checks, skew missed (it is
+listed) and the cell table failed, since `doc/cells.rst` still held an
+older synthesis; it was written again from this run's synthesis. Every
+other own check passed, and each failed on its damaged input
+(`runs/port_reset.rst`). 24 of the
+slow clock pins hang on an early-leaf delay buffer that the tree stage
+puts at the leaf's driver, a `BUFx4` in place of a `BUFx12`; the skew
+comes from eight ingress registers behind a leaf copy of the frame gate
+one tree level down (491.8 ps) and lane 0's weight read skid entries
+(381.3 ps).
 
 ## Release 1.2.1
 
@@ -388,8 +444,7 @@ locked limits, make `build/` an empty folder and run `make signoff`:
 `f1b40b5` for release 1.0, `9db0107` for release 1.1, `ab7d789` for
 release 1.2 and `a2c6c1a` for release 1.2.1, which rebuilds the 1.2 base
 and then the metal change on it (`build/eco_drops/`). The main branch's
-`make signoff` builds release 1.3 in progress at 833 ps, which is no
-release. Each release's figures repeat at the thread counts of its
+`make signoff` builds the main branch at 1000 ps, which is no release. Each release's figures repeat at the thread counts of its
 Makefile. The ECO stage's detailed route takes about 24 GB, so no second
 route should run beside it on a 48 GB machine.
 
@@ -435,9 +490,10 @@ for byte, and gave release 1.2's figures.
 ## Size
 
 The specification estimated about 50,000 placed cells. Synthesis of the
-main branch's RTL at four lanes gives 122,008 cells (21,479.5 um^2, the nine
-macros, their ten clock gates and the eight revision ties among them), 50
-more than release 1.2.1's base (121,958), and in release 1.2 scan, the
+main branch's RTL at four lanes gives 122,932 cells at 1000 ps (21,663.1
+um^2, the nine macros, their ten clock gates and the eight revision ties
+among them, commit `00665a7`), 974 more than release 1.2.1's base
+(121,958). Its last layout has 141,508 placed cells. In release 1.2 scan, the
 spares, the clock tree, repair and the ECO's hold buffers brought the final
 database to 142,306. The four lanes are what the 24-cycle update needs: two
 lanes would double the slot to 48 cycles. Where the synthesized cells of the
@@ -446,35 +502,39 @@ the 1.0 GHz synthesis):
 
 | Part | Cells | Share | Note |
 |---|---|---|---|
-| Multipliers | 53,182 | 44% | four lane complex multipliers (25,344), the transform's general multiplier and two W8 rotations (18,156), the normalization multipliers (9,682) |
-| Flops | 14,555 | 12% | every flop is an SDFH scan flop |
-| Profile buffer | in the tap selector's 18,934 | | 3,072 flops, two halves of 64 samples of 24 bits |
-| Transform delay lines in flops | in the transform's 32,472 | | 1,426 flops for the lines of 16 samples and less; the longer lines are in the delay-line macro |
-| Lane registers, update, banks' skid buffers | 19,612 | 16% | register sets, weight update, shift and bank ports and macro clock gates (12,478), SRAM read skid buffers (7,134) |
+| Multipliers | 51,749 | 42% | four lane complex multipliers (25,424), the transform's general multiplier and two W8 rotations (16,875), the normalization multipliers (9,450) |
+| Flops | 14,803 | 12% | every flop is an SDFH scan flop |
+| Profile buffer | in the tap selector's 21,401 | | 3,072 flops, two halves of 64 samples of 24 bits |
+| Transform delay lines in flops | in the transform's 31,271 | | 1,426 flops for the lines of 16 samples and less; the longer lines are in the delay-line macro |
+| Lane registers, update, banks' skid buffers | 19,356 | 16% | register sets, weight update, shift and bank ports and macro clock gates (12,222), SRAM read skid buffers (7,134) |
 
 `doc/plan.rst` (section Size) states the measured size as the corrected plan.
 
 ## Open items and what was not checked
 
 Release 1.2.1 has nothing open. On the main branch, `signoff/pending` lists
-the misses of the speed grade's routed trial (`runs/speed_grade.rst`):
-setup at SS in the 1.2 GHz configuration (-5.5 ps on 2 endpoints), its
-port skew (48.5 ps against 41.65 ps), the clock slew at TT of 16 pins in
-both (78.1 ps against 60 ps), the record, which holds release 1.2.1's
-figures, and the own skew check (108.1 ps at SS). There is no `tb/pending`
-list. What the checks leave out, and the weaknesses that stay:
+the misses of its last run (`runs/port_reset.rst`): setup at SS in the
+1.2 GHz configuration (-164.7 ps on a database closed at 1000 ps), the
+clock slew at TT of 29 pins in both (70.8 ps against 60 ps), and the own
+skew check (110.6 ps at SS). There is no `tb/pending` list. What the
+checks leave out, and the weaknesses that stay:
 
-- Release 1.3 at 833 ps has been routed and signed off only as a trial, on
-  the RTL before the delay line's skipped accesses and the tree stage of
-  round 4; the main branch's `make signoff` has not run on its flow.
-- On the last round's tree (round 7) skew and the port spread meet their
-  bars and setup misses by 40.3 ps on 101 endpoints before routing; the
-  routed trial of round 4 missed the skew bar (108.1 ps at SS) after
-  routing, so skew is to be read again on the routed database.
-- The power of the speed grade was measured only on the routed trial:
-  51.31 mW at 1.0 GHz and 61.27 mW at 1.2 GHz against goals of 52.0 and
-  62.4 mW, before the delay line's saving, from typical-only SRAM views
-  (estimates).
+- The 1.2 GHz grade is not being closed. Its last trial (round 7) ended at
+  the global route 61.9 ps short (`runs/speed_grade.rst`), and the rounds'
+  figures come from the RTL before the port reset change.
+- `rst_n` now reaches both handshake registers and the egress output
+  gate's enable. On the 1000 ps layout these paths have +44.8 ps at worst;
+  at 833 ps they miss (-122.2 ps at the gate's leaf copies), so a 1.2 GHz
+  closure has to take them too.
+- The guard of the RTL's assertions is checked only through the shift test,
+  which watches `checks_on` in lane 0 and the delay line's skid buffer,
+  and which is not a sign-off bench. The locked runs leave the guard's
+  shift branch unreached in every checked module, which is why coverage
+  fell below 100% of lines.
+- `make eco-trial` (the trial flip of revision bit 0) last ran on release
+  1.2's databases (commits `08ba9af` and `ab7d789`, `runs/eco_trial.rst`).
+  Its patch still applies to this RTL, but it has not run on this layout,
+  and neither has a logic change at 833 ps.
 - No bench run queues read data in a lane's skid buffer any more: the
   update stage moved the readback that met the stall in `stall_block`, so
   review item DR-7 stands untested on this RTL and a control mutant
@@ -497,7 +557,8 @@ list. What the checks leave out, and the weaknesses that stay:
   section Delay line accesses): on the workload the line's two clock pins
   take 32,801 edges in place of 72,548, an estimated 2.14 mW at 1.0 GHz and
   2.56 mW at 1.2 GHz from the macro's typical view. Sign-off's power group
-  has not run on it.
+  reads 48.47 mW at 1.0 GHz on the main branch's layout, against 49.79 mW
+  for release 1.2.1, both estimates.
 - The history banks' write data changes between accesses, since the idle
   bank port shows the write-back registers. The macro pins' whole power is
   0.07 mW in all nine views, so this was measured and left.
@@ -539,11 +600,6 @@ list. What the checks leave out, and the weaknesses that stay:
   step checks each pass on the spliced database and blocks the markers for
   the next pass, and fails when its passes run out; the second pass was
   clean.
-- The RTL, run in Verilator from a random start before reset, stops at an
-  assertion of `cpe_reduce` (a reduction level claimed by two passes) at the
-  first edge. Release 1.2's RTL does the same; the bench and sign-off start
-  the RTL defined, and gatesim's random starts run netlists, which have no
-  assertions. The assertion is left as it is.
 - Setup at SS (+4.9 ps) and hold at its worst corner (+4.9 ps at FF) are
   thinner than in release 1.1 (+6.8 and +5.4 ps). Port skew rose from 28.9
   to 40.2 ps against its 50 ps bar and the worst slew from 310.8 to 315.1 ps
@@ -604,13 +660,14 @@ The test command, which CI runs through `.ci/run`:
 
 It runs, side by side on four threads each, `signoff run
 signoff/cardigan_cpe_1g2.toml --only lock,design,bench,coverage,mutants` and
-the flow at 833 ps through detailed placement (which fails on an unconstrained endpoint, a
+the flow at 1000 ps through detailed placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database and the floorplan and scan
 check, which is also run on a deliberately damaged copy and must fail there,
-and the macro clock check with its damaged RTL; it also validates the 1.0 GHz
-configuration. Through `.ci/run` on a clean clone it took 1,442 s at
-commit `a67a458` (the speed grade's RTL, flow and record; the flow's
+and the macro clock check and the scan shift test of the RTL's assertions,
+each with its damaged RTL; it also validates the 1.0 GHz configuration.
+Through `.ci/run` on a clean clone it took 1,045 s at commit `e33cbd8`,
+1,442 s at commit `a67a458` (the speed grade's RTL, flow and record; the flow's
 repair at 833 ps takes about 450 s of it), 1,258 s on the flow of
 `4aecc31` with the RTL of `c68bc38`,
 829 s at commit `dba6cd8` (the function of release 1.3 and the study), 947 s
@@ -627,14 +684,17 @@ only in
 
 which rebuilds every result from the checkout (synthesis, floorplan, grid,
 scan, placement, clock tree, routing, ECO, finishing, GDS, the hand-off views
-and the routed picture) at 833 ps, and runs `signoff run` on all groups in
+and the routed picture) at `CPE_PERIOD`, 1000 ps by default, and runs
+`signoff run` on all groups in
 both modes at every corner with both grades' configurations side by side
 (one after the other with `--record`), with the own checks of `scripts/checks.mk` and
 each of them on a damaged copy, which must fail. A miss of an own check
 counts as open only where `signoff/pending` lists it. At release 1.2.1's
 commit it also builds and signs off that release's metal change; that run
 took 142 minutes for the base's flow and 83 minutes for the rest
-(`runs/release_1.2.1.rst`). The release 1.2 run took 5,803 s up to the
+(`runs/release_1.2.1.rst`). The main branch's last run took 158 minutes
+from its global route to the end of the own checks, with the two
+sign-off runs one after the other. The release 1.2 run took 5,803 s up to the
 out-of-memory stop and 4,907 s after its restart, the release 1.1 run
 12,003 s (3 h 20 min) with other runs beside it, and release 1.0's alone
 8,090 s. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
@@ -646,10 +706,10 @@ final database and signs it off with `signoff/cardigan_cpe_eco.toml`
 (`runs/eco_trial.rst`); `ECO_BASE=FOLDER` starts it from another final
 folder, `make eco-picture` draws its changed nets, and
 `scripts/gds_digest.py A.gds B.gds` compares two GDS streams without their
-dates. The flow runs at 833 ps with SLVT open to repair by default,
+dates. The flow runs at 1000 ps with SLVT open to repair by default,
 held to 27% of the cells by `flow/vt_cap.tcl` (the specification allows
-28%); `CPE_PERIOD=1000 CPE_VT="L R"` runs the 1.0 GHz flow alone, as releases
-up to 1.2.1 did. `make study` builds and reads the 1.2 GHz study into
+28%); `CPE_PERIOD=833` runs it for the 1.2 GHz grade, and `CPE_VT="L R"`
+without SLVT, as releases up to 1.2.1 did. `make study` builds and reads the 1.2 GHz study into
 `build/study` (`runs/speed_grade_study.rst`), and `make trial TRIAL=FOLDER`
 builds a trial round with the tree's repair and reads it the same way.
 Each stage keeps its database under `build/flow/run` and reruns only when

@@ -17,7 +17,8 @@ The main branch holds the function of release 1.3, the mends of its port
 reset and of its checks in scan shift, and the 1.2 GHz work
 (`runs/speed_grade.rst`). `make signoff` builds it at 1.0 GHz. Its last run
 (flow of commit `2112b1d`, `runs/port_reset.rst`) misses sign-off on the
-clock slew of 29 clock pins and the own skew check, so it is no release.
+clock slew of 29 clock pins in both configurations and on setup at
+1.2 GHz, and misses the own skew check, so it is no release.
 
 <img src="doc/routed.png" alt="Routed layout" width="560">
 

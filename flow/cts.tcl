@@ -453,7 +453,18 @@ dict for {net_name sinks} $leaves {
     lassign [iterm_xy $driver] dx dy
     set pins [lmap sink $sinks {sta::find_pin "[[[lindex $sink 0] getInst] getName]/CLK"}]
     set buffer_name "leaf_delay_[regsub -all {\W} $net_name _]_$added"
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $pins \
+    # The buffer takes over the leaf's whole load at its driver, so it gets
+    # the driver's drive. A BUFx4 behind a BUFx12 leaf of 24 registers
+    # spread over 44 um gave 70.8 ps of clock slew at TT (bar 60 ps).
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^BUFx(8|12)_} $driver_master]} {
+      set delay_cell $driver_master
+    } elseif {[regexp {^ICGx[45]_} $driver_master]} {
+      set delay_cell BUFx8_ASAP7_75t_L
+    } else {
+      set delay_cell $clock_buffer
+    }
+    insert_buffer -buffer_cell $delay_cell -net [get_nets $net_name] -load_pins $pins \
       -location [list [dbu_um $dx] [dbu_um $dy]] -buffer_name $buffer_name -net_name "${buffer_name}_net"
     # insert_buffer keeps its own names for a single load
     set net_name [[[lindex $sinks 0 0] getNet] getName]

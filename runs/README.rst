@@ -316,3 +316,14 @@ something has a record beside this table.
      - 141,508
      - 43,025
      - port_reset.rst
+   * - port reset change at 1000 ps, early-leaf delay buffers
+     - ``9bf32dc`` from the clock tree on
+     - GDS, SIGNOFF FAIL at 1.0 GHz (record row; open: clock slew of 6 pins) and 1.2 GHz (clocks, record; open: slack)
+     - +3.6 (sign-off at 1000 ps); -163.4 at 833 ps
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0
+     - 141,432
+     - 43,025
+     - port_reset.rst

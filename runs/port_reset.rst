@@ -174,5 +174,58 @@ check also on the copy with the two forbidden cells:
    FAIL forbidden cell NAND2xp33_ASAP7_75t_SL, on the dont-use list, in 1 instances (first g_lane\[0\].u_lane/_2724_)
    FAIL forbidden cell SDFHx4_ASAP7_75t_SL, on the dont-use list, in 1 instances (first g_lane\[0\].u_lane/age\[0\]\[1\]$_SDFFCE_PN0P_)
 
+Early-leaf delay buffers
+------------------------
+
+The tree stage delays a leaf whose registers arrive far ahead of the
+latest with a buffer at the leaf's driver, which takes over the whole
+leaf. That buffer was always a ``BUFx4``. ``9bf32dc`` gives it the
+driver's drive: the driver's own master for a ``BUFx8`` or ``BUFx12``, a
+``BUFx8`` behind an ``ICGx4`` or ``ICGx5``, and a ``BUFx4`` otherwise. The
+same clone of ``2112b1d``, moved to ``9bf32dc`` with its build folder
+copied, redid the stages from the tree on, and ``make signoff
+SIGNOFF_FLAGS=--record`` signed the result off with the same pending list:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cardigan_cpe (not signed off): 28 passed; failed: record; open: clocks;
+   not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL cardigan_cpe_1g2 (not signed off): 27 passed; failed: clocks, record; open: slack;
+   not applicable: frozen, antenna, levels, faults
+
+   fail slew/func/TT: 61.507 ps (at most 60), g_lane[0].u_lane/g_update_stage.stage_low_im[1]$_DFF_P_/CLK;
+   6 of 14803 pins over
+
+====================================  ======================  ======================
+Figure                                ``2112b1d``             ``9bf32dc``
+====================================  ======================  ======================
+tree, after its repair (flow)         -4.7 ps                 -4.7 ps
+global route (flow)                   +0.1 ps                 -0.6 ps
+router faults after detailed route    0                       0
+setup at SS, 1.0 GHz                  +2.3 ps                 +3.6 ps
+hold at FF                            +6.0 ps                 +3.5 ps
+setup at SS, 1.2 GHz                  -164.7 ps (1,760)       -163.4 ps (1,727)
+clock slew at TT                      70.8 ps on 29 pins      61.5 ps on 6 pins
+port skew at SS                       32.8 ps                 33.0 ps
+own skew check at SS, FF              110.6, 57.4 ps          106.3, 54.8 ps
+power at TT, 1.0 and 1.2 GHz          48.47, 57.88 mW         48.55, 57.97 mW
+placed cells                          141,508                 141,432
+``rst_n`` paths, worst at 1000 ps     +44.8 ps                +39.4 ps
+``rst_n`` paths, worst at 833 ps      -122.2 ps               -127.6 ps
+====================================  ======================  ======================
+
+The six pins left are lane 0's update stage registers on a ``BUFx12`` leaf
+of the tree builder at (90.8, 162.9) um, whose 16 registers reach 31 um
+west, a span of 44 um. The tree stage splits only leaves over 50 um. Every
+other sign-off group passed in both configurations, as before.
+
+Own checks on that database: all pass but skew (106.3 ps at SS, the
+eight ingress registers behind ``u_icg_leaf2`` now at 487.4 ps and the
+lane 0 skid entries at 381.1 ps) and the cell table, which in that clone
+still held the earlier synthesis; the table written again from this
+synthesis matches (``make cells-check``). Every damaged input failed.
+The Vt check reads SLVT 824 of 141,432 cells (0.58%) and no listed cell
+but those placed by name.
+
 Not run: the trial metal change (``make eco-trial``), the views' check
 against release 1.2's abstract, and the power table by unit.

@@ -2,33 +2,33 @@ name,figure,value
 cardigan_cpe,bench_cycles_per_update,24
 cardigan_cpe,bench_steady_from_ns,6632
 cardigan_cpe,bench_steady_to_ns,43472
-cardigan_cpe,cell_area_um2,19151.3
+cardigan_cpe,cell_area_um2,19155.7
 cardigan_cpe,core_area_um2,43025.1
 cardigan_cpe,die_area_um2,44862.4
 cardigan_cpe,excepted_endpoints,0
 cardigan_cpe,exceptions,1
-cardigan_cpe,hold_slack_ns,0.005991
+cardigan_cpe,hold_slack_ns,0.003463
 cardigan_cpe,period_ns,1
-cardigan_cpe,power_mw,48.4731
-cardigan_cpe,setup_slack_ns,0.002311
+cardigan_cpe,power_mw,48.545
+cardigan_cpe,setup_slack_ns,0.003557
 cardigan_cpe,synth_cells,122923
 cardigan_cpe,timed_endpoints,76930
-cardigan_cpe,wire_length_um,671545
+cardigan_cpe,wire_length_um,671518
 cardigan_cpe_1g2,bench_cycles_per_update,24
 cardigan_cpe_1g2,bench_steady_from_ns,5524.5
 cardigan_cpe_1g2,bench_steady_to_ns,36212.2
-cardigan_cpe_1g2,cell_area_um2,19151.3
+cardigan_cpe_1g2,cell_area_um2,19155.7
 cardigan_cpe_1g2,core_area_um2,43025.1
 cardigan_cpe_1g2,die_area_um2,44862.4
 cardigan_cpe_1g2,excepted_endpoints,0
 cardigan_cpe_1g2,exceptions,1
-cardigan_cpe_1g2,hold_slack_ns,0.005991
+cardigan_cpe_1g2,hold_slack_ns,0.003463
 cardigan_cpe_1g2,period_ns,0.833
-cardigan_cpe_1g2,power_mw,57.8826
-cardigan_cpe_1g2,setup_slack_ns,-0.164689
+cardigan_cpe_1g2,power_mw,57.9689
+cardigan_cpe_1g2,setup_slack_ns,-0.163443
 cardigan_cpe_1g2,synth_cells,122923
 cardigan_cpe_1g2,timed_endpoints,76930
-cardigan_cpe_1g2,wire_length_um,671545
+cardigan_cpe_1g2,wire_length_um,671518
 cardigan_cpe_drops,bench_cycles_per_update,24
 cardigan_cpe_drops,bench_steady_from_ns,6632
 cardigan_cpe_drops,bench_steady_to_ns,43472

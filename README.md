@@ -16,9 +16,10 @@ The signed-off release is 1.2.1 (commit `a2c6c1a`, sign-off run at `824b65a`,
 The main branch holds the function of release 1.3, the mends of its port
 reset and of its checks in scan shift, and the 1.2 GHz work
 (`runs/speed_grade.rst`). `make signoff` builds it at 1.0 GHz. Its last run
-(flow of commit `2112b1d`, `runs/port_reset.rst`) misses sign-off on the
-clock slew of 29 clock pins in both configurations and on setup at
-1.2 GHz, and misses the own skew check, so it is no release.
+(flow of commit `9bf32dc`, `runs/port_reset.rst`) misses sign-off on the
+clock slew of 6 clock pins in both configurations (61.5 ps against 60 ps)
+and on setup at 1.2 GHz, and misses the own skew check, so it is no
+release.
 
 <img src="doc/routed.png" alt="Routed layout" width="560">
 
@@ -218,10 +219,13 @@ buffer of the free registers' tree.
 
 `make signoff` builds the main branch at 1000 ps with SLVT open to repair,
 signs the database off with `signoff/cardigan_cpe.toml` and
-`signoff/cardigan_cpe_1g2.toml`, and runs the own checks. Its last run went
-from a clean clone with an empty build folder at `00665a7`, and on from the
-global route at `2112b1d`, after detailed routing had left six faults on M6
-over the delay-line macro (`runs/port_reset.rst`). Both configurations ran
+`signoff/cardigan_cpe_1g2.toml`, and runs the own checks. The layout of
+this change was built three times, each time from the stage that changed
+(`runs/port_reset.rst`): from a clean clone with an empty build folder at
+`00665a7`, on from the global route at `2112b1d` after detailed routing had
+left six faults on M6 over the delay-line macro, and on from the clock tree
+at `9bf32dc`, whose early-leaf delay buffers take their leaf driver's
+drive. The figures below are from that last run. Both configurations ran
 with `--record`, before the stale rows left `signoff/pending`:
 
     SIGNOFF FAIL cardigan_cpe (not signed off): 28 passed; failed: record; open: clocks; not applicable: frozen, antenna, levels, faults
@@ -233,14 +237,14 @@ items are listed in `signoff/pending` with their figures.
 
 | Figure | Bar | 1.0 GHz | 1.2 GHz |
 |---|---|---|---|
-| Setup at SS, TT, FF | 0 | +2.3, +177.6, +255.7 ps | -164.7 ps (1,760 endpoints), +10.6, +88.7 ps |
-| Hold at SS, TT, FF | 0 | +18.2, +11.4, +6.0 ps | the same |
-| Port skew at SS | 50 ps, 41.65 ps | 32.8 ps | 32.8 ps |
-| Clock slew at TT | 60 ps | 70.8 ps on 29 of 14,803 pins | the same |
-| Power at TT (estimate) | goal 52.0 mW, 62.4 mW | 48.47 mW | 57.88 mW |
+| Setup at SS, TT, FF | 0 | +3.6, +173.9, +252.2 ps | -163.4 ps (1,727 endpoints), +6.9, +85.2 ps |
+| Hold at SS, TT, FF | 0 | +17.0, +10.8, +3.5 ps | the same |
+| Port skew at SS | 50 ps, 41.65 ps | 33.0 ps | 33.0 ps |
+| Clock slew at TT | 60 ps | 61.5 ps on 6 of 14,803 pins | the same |
+| Power at TT (estimate) | goal 52.0 mW, 62.4 mW | 48.55 mW | 57.97 mW |
 | IR drop (estimate) | 2.5% | 0.55% | 0.65% |
-| Own skew check at SS | 80 ps | 110.6 ps | |
-| Cells | | 122,923 synthesized, 141,508 placed | |
+| Own skew check at SS | 80 ps | 106.3 ps | |
+| Cells | | 122,923 synthesized, 141,432 placed | |
 
 <img src="doc/main_routed.png" alt="Routed layout of the main branch" width="560">
 
@@ -252,12 +256,12 @@ power, ir and the constraint groups. Of the own checks, skew missed (it is
 listed) and the cell table failed, since `doc/cells.rst` still held an
 older synthesis; it was written again from this run's synthesis. Every
 other own check passed, and each failed on its damaged input
-(`runs/port_reset.rst`). 24 of the
-slow clock pins hang on an early-leaf delay buffer that the tree stage
-puts at the leaf's driver, a `BUFx4` in place of a `BUFx12`; the skew
-comes from eight ingress registers behind a leaf copy of the frame gate
-one tree level down (491.8 ps) and lane 0's weight read skid entries
-(381.3 ps).
+(`runs/port_reset.rst`). The six slow
+clock pins are lane 0's update stage registers on a leaf of the tree
+builder that spans 44 um, under the 50 um at which the tree stage splits a
+leaf. The skew comes from eight ingress registers behind a leaf copy of
+the frame gate one tree level down (487.4 ps) and lane 0's weight read
+skid entries (381.1 ps).
 
 ## Release 1.2.1
 
@@ -494,7 +498,7 @@ The specification estimated about 50,000 placed cells. Synthesis of the
 main branch's RTL at four lanes gives 122,932 cells at 1000 ps (21,663.1
 um^2, the nine macros, their ten clock gates and the eight revision ties
 among them, commit `00665a7`), 974 more than release 1.2.1's base
-(121,958). Its last layout has 141,508 placed cells. In release 1.2 scan, the
+(121,958). Its last layout has 141,432 placed cells. In release 1.2 scan, the
 spares, the clock tree, repair and the ECO's hold buffers brought the final
 database to 142,306. The four lanes are what the 24-cycle update needs: two
 lanes would double the slot to 48 cycles. Where the synthesized cells of the
@@ -515,17 +519,17 @@ the 1.0 GHz synthesis):
 
 Release 1.2.1 has nothing open. On the main branch, `signoff/pending` lists
 the misses of its last run (`runs/port_reset.rst`): setup at SS in the
-1.2 GHz configuration (-164.7 ps on a database closed at 1000 ps), the
-clock slew at TT of 29 pins in both (70.8 ps against 60 ps), and the own
-skew check (110.6 ps at SS). There is no `tb/pending` list. What the
+1.2 GHz configuration (-163.4 ps on a database closed at 1000 ps), the
+clock slew at TT of 6 pins in both (61.5 ps against 60 ps), and the own
+skew check (106.3 ps at SS). There is no `tb/pending` list. What the
 checks leave out, and the weaknesses that stay:
 
 - The 1.2 GHz grade is not being closed. Its last trial (round 7) ended at
   the global route 61.9 ps short (`runs/speed_grade.rst`), and the rounds'
   figures come from the RTL before the port reset change.
 - `rst_n` now reaches both handshake registers and the egress output
-  gate's enable. On the 1000 ps layout these paths have +44.8 ps at worst;
-  at 833 ps they miss (-122.2 ps at the gate's leaf copies), so a 1.2 GHz
+  gate's enable. On the 1000 ps layout these paths have +39.4 ps at worst;
+  at 833 ps they miss (-127.6 ps at the gate's leaf copies), so a 1.2 GHz
   closure has to take them too.
 - The guard of the RTL's assertions is checked only through the shift test,
   which watches `checks_on` in lane 0 and the delay line's skid buffer,
@@ -558,7 +562,7 @@ checks leave out, and the weaknesses that stay:
   section Delay line accesses): on the workload the line's two clock pins
   take 32,801 edges in place of 72,548, an estimated 2.14 mW at 1.0 GHz and
   2.56 mW at 1.2 GHz from the macro's typical view. Sign-off's power group
-  reads 48.47 mW at 1.0 GHz on the main branch's layout, against 49.79 mW
+  reads 48.55 mW at 1.0 GHz on the main branch's layout, against 49.79 mW
   for release 1.2.1, both estimates.
 - The history banks' write data changes between accesses, since the idle
   bank port shows the write-back registers. The macro pins' whole power is
@@ -693,9 +697,9 @@ each of them on a damaged copy, which must fail. A miss of an own check
 counts as open only where `signoff/pending` lists it. At release 1.2.1's
 commit it also builds and signs off that release's metal change; that run
 took 142 minutes for the base's flow and 83 minutes for the rest
-(`runs/release_1.2.1.rst`). The main branch's last run took 158 minutes
-from its global route to the end of the own checks, with the two
-sign-off runs one after the other. The release 1.2 run took 5,803 s up to the
+(`runs/release_1.2.1.rst`). The main branch's last run took 184 minutes
+from its clock tree to the end of the own checks, with the two sign-off
+runs one after the other. The release 1.2 run took 5,803 s up to the
 out-of-memory stop and 4,907 s after its restart, the release 1.1 run
 12,003 s (3 h 20 min) with other runs beside it, and release 1.0's alone
 8,090 s. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
